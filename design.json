@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/delay_line.sv",
+    "rtl/hold_branch.sv",
     "rtl/sram_1p.sv",
     "rtl/sram_2p.sv",
     "rtl/in_link.sv",

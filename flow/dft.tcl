@@ -380,14 +380,20 @@ for {set k 0} {$k < 8} {incr k} {
 
 # Stitching
 #
-# A chain starts at its in_data pad and ends on the test input of its
-# scan-out multiplexer, which the RTL ties low. A lockup latch, open while
+# A chain starts at its in_data pad's test-mode hold branch and ends on the
+# test input of its scan-out multiplexer, which the RTL ties low. The hold
+# branch gives the first flop the delay that the test clock's budget needs.
+# A lockup latch, open while
 # the launching clock is low, goes wherever the chain passes from one clock
 # tree to another, so the next flop takes the old bit whichever tree is late.
 set lockups 0
 set scan_enable_net [odb::dbNet_create $block scan_enable]
 for {set k 0} {$k < 8} {incr k} {
-  set previous_net [pin_net [dict get $named u_pad_in_data_$k] p2c]
+  set hold_mux [dict get $named "g_in_data_hold\[$k\].u_hold.u_mux"]
+  if {[pin_net $hold_mux A0] ne [pin_net [dict get $named u_pad_in_data_$k] p2c]} {
+    error "the hold branch of in_data\[$k\] does not start at its pad"
+  }
+  set previous_net [pin_net $hold_mux X]
   set previous ""
   foreach inst $chains($k) {
     set clock [pin_net $inst CLK]

@@ -32,6 +32,8 @@ module kilim #(
   logic        in_clk_pad;
   logic [15:0] in_data_pad;
   logic        in_valid_pad;
+  logic [15:0] in_data_link;
+  logic        in_valid_link;
   logic        in_ready_core;
   logic [15:0] out_data_core;
   logic        out_valid_core;
@@ -409,12 +411,30 @@ module kilim #(
     .rst_n(ring_rst_n)
   );
 
+  // Input link pins with their test-mode hold branches. In test mode the
+  // pins count from the test clock's pin, and the input register hangs on
+  // the in_clk domain's tree behind the group 0 test clock, as do the scan
+  // chains, whose first flops take in_data[7:0] from these branches too.
+  for (genvar k = 0; k < 16; k++) begin : g_in_data_hold
+    hold_branch u_hold (
+      .a(in_data_pad[k]),
+      .test_mode(test_mode_pad),
+      .x(in_data_link[k])
+    );
+  end
+
+  hold_branch u_in_valid_hold (
+    .a(in_valid_pad),
+    .test_mode(test_mode_pad),
+    .x(in_valid_link)
+  );
+
   // units
   in_link u_in_link (
     .in_clk(in_clk_muxed),
     .in_rst_n(in_rst_n),
-    .in_data(in_data_pad),
-    .in_valid(in_valid_pad),
+    .in_data(in_data_link),
+    .in_valid(in_valid_link),
     .in_ready(in_ready_core),
     .clk(group_clk[0]),
     .rst_n(core_rst_n),

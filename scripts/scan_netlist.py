@@ -364,6 +364,12 @@ class ScanStructure:
                 found.append((instance, pin, inverted))
             elif pin == "A1" and instance in self.scan_muxes:
                 found.append((instance, pin, inverted))
+            elif (pin == "A1" and cell.startswith("sg13g2_mux2")
+                  and self.trace_static(n.net(instance, "S")) == self.test_mode_net):
+                # a test-mode hold branch, which test_mode selects in shift
+                out = n.net(instance, "X")
+                if out:
+                    found += self.scan_loads(out, inverted, seen)
             elif PASS_CELLS.match(cell) and pin == "A":
                 out = n.net(instance, "X") or n.net(instance, "Y")
                 if out:

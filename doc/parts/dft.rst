@@ -77,7 +77,9 @@ chain nearer its scan-out multiplexer. The south part of each group is cut so th
 chains hold the same number of flops, counting the in_clk or ring_clk flops that lead chains 0
 and 6.
 
-Chain k's first flop takes its scan input from the core side of the ``in_data[k]`` pad. The RTL
+Chain k's first flop takes its scan input from the output of the ``in_data[k]`` pin's
+test-mode hold branch (``g_in_data_hold[k].u_hold.u_mux``), which in test mode passes the pad
+through eight delay cells, so the first hop needs no hold buffers. The RTL
 already has the scan-out multiplexer in the output link (``u_out_link.g_scan_out[k].u_scan_mux``,
 selected by ``test_mode``), whose test input the RTL ties low. The stage removes that tie cell
 and drives the test input from the chain's last flop.
@@ -137,7 +139,7 @@ Chain definition for the tester
 -------------------------------
 
 ``scripts/scan_definition.py`` traces the chains in the final netlist, from each ``in_data``
-pad through buffers, flops and latches to the ``out_data`` pad, and writes one plain text
+pad through its hold branch, buffers, flops and latches to the ``out_data`` pad, and writes one plain text
 file. It writes nothing and fails if a chain is broken or forked, if there are not eight
 chains, or if a chain leaves its group or ends elsewhere than ``out_data[k]``.
 

@@ -48,6 +48,19 @@ right after the edge, while the capturing flops sit behind the full core tree. T
 ``out_clk``) cannot carry. ``READY_DELAY_STAGES`` is 8 for now. It is set from the fast-corner
 hold timing in capture mode, and only the test branch changes with it.
 
+Input link pins in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``in_data`` and ``in_valid`` get the same kind of branch at the top level (``hold_branch``,
+instances ``g_in_data_hold[k].u_hold`` and ``u_in_valid_hold``): eight kit delay cells and a
+kept multiplexer that ``test_mode`` switches to the delayed input. The input link sees only the
+multiplexer outputs. In capture the input register hangs on the ``in_clk`` domain's tree
+behind the group 0 test clock, about 1.6 ns after the test clock's pin at the fast corner,
+while the functional budget (4.5 ns against ``in_clk``, with the input register clocked one
+buffer below the ``in_clk`` multiplexer) has no room for that much delay. The scan chains
+start at the same multiplexers, so the first flop of each chain gets the delay in shift too,
+and the flow adds no hold buffers on the pins' functional paths.
+
 Register ring
 -------------
 
