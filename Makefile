@@ -49,7 +49,7 @@ define stage
 	fi
 endef
 
-.PHONY: all test synth floorplan scan pdn place global-place dft detail-place placed-timing placed-modes picture cts repair global-route detail-route eco finish signoff \
+.PHONY: all test synth floorplan scan pdn place global-place dft detail-place placed-timing placed-modes picture cts repair global-route detail-route eco finish views signoff own-checks checks-negative \
   check check-negative scan-negative scan-check early clean
 
 all: placed-timing picture check scan-check
@@ -156,7 +156,7 @@ placed-modes: place
 # Back end: clock tree, repair, routing, ECO and the finished GDS. These
 # stages are not part of make test; see the specification, Clock tree,
 # routing and finishing.
-BACKEND := $(OPEN) $(SDC) constraints/kilim_flow.sdc
+BACKEND := $(OPEN) $(SDC_FILES)
 
 cts: place
 	$(call stage,cts,$(BUILD)/6_dpl.odb $(BACKEND) flow/cts.tcl,\
@@ -164,7 +164,8 @@ cts: place
 
 repair: cts
 	$(call stage,repair,$(BUILD)/7_1_cts.odb $(BACKEND) flow/repair.tcl,\
-	  $(BUILD)/7_2_repair.odb,$(STAGE_ENV) $(OPENROAD) flow/repair.tcl)
+	  $(BUILD)/7_2_repair.odb,REPAIR_STEP=setup $(STAGE_ENV) $(OPENROAD) flow/repair.tcl && \
+	  REPAIR_STEP=hold $(STAGE_ENV) $(OPENROAD) flow/repair.tcl)
 
 global-route: repair
 	$(call stage,global_route,$(BUILD)/7_2_repair.odb $(BACKEND) flow/route.tcl,\
@@ -178,11 +179,34 @@ eco: detail-route
 	$(call stage,eco,$(BUILD)/8_2_route.odb $(BACKEND) flow/eco.tcl,\
 	  $(BUILD)/9_eco.odb,$(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
 
+# The hand-off SDC is the functional mode's.
+FUNC_SDC := SDC_FILE=$(abspath constraints/kilim_func.sdc)
+
 finish: eco
 	$(call stage,finish,$(BUILD)/9_eco.odb $(BACKEND) flow/finish.tcl flow/gds.py,\
-	  $(BUILD)/final.gds,$(STAGE_ENV) $(OPENROAD) flow/finish.tcl)
+	  $(BUILD)/final.gds,$(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl)
 
-# Every level from a clean checkout to GDS, then the sign-off command in full
-signoff: finish scan-check
-	signoff run signoff/kilim.toml -j $(THREADS)
-	signoff run signoff/kilim-shift.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/kilim-shift
+# Parasitics and a timing model for each corner, each in a session of its
+# own, so that the fast view keeps the fast corner's delays
+views: finish
+	$(call stage,views,$(BUILD)/final.odb $(BACKEND) flow/finish.tcl,\
+	  $(BUILD)/kilim_fast.lib,VIEW_CORNER=slow $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl && \
+	  VIEW_CORNER=fast $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl)
+
+# The project's own sign-off checks on the final views
+own-checks: views
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/own_checks.sh
+
+# The own checks on small made-up inputs, each of which must fail on its item
+checks-negative: place
+	python3 -m pytest -q -p no:cacheprovider tests/checks
+
+# Every level from a clean checkout to GDS, then the sign-off command in
+# full for both workloads and the own checks. Each runs to its end, and any
+# failure fails the target.
+signoff: views scan-check checks-negative
+	status=0; \
+	signoff run signoff/kilim.toml -j $(THREADS) || status=1; \
+	signoff run signoff/kilim-shift.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/kilim-shift || status=1; \
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
+	exit $$status

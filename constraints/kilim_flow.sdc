@@ -13,9 +13,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
 
-  # The tester sets both within the test clock's 8 ns. With no minimum they
-  # take no hold buffers, since sign-off holds them still.
-  set_input_delay -clock core_clk -max 8.0 [get_ports {test_mode scan_en}]
+  # Sign-off holds both still in every mode, so no path starts at them. They
+  # stay free only so that the timer sees both sides of every mux they
+  # select.
+  set_false_path -from [get_ports {test_mode scan_en}]
 
   # clock mux outputs
 
@@ -56,6 +57,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # clock's budget below and not the input link's.
   set_false_path -from [get_clocks in_clk] -to [get_clocks core_clk]
 
+  # Scan hops into and out of the muxed domains shift only on the test
+  # clocks, so the functional mux clocks never time them.
+  set scan_inputs [get_pins */SCD]
+  set_false_path -from [get_clocks {in_clk_func ring_clk_func}] -through $scan_inputs
+  set_false_path -from [get_clocks core_clk] -through $scan_inputs -to [get_clocks {in_clk_func ring_clk_func}]
+
   # test clock inputs
 
   # In test mode every input has a minimum of 0 ns at the test clock's pin,
@@ -63,9 +70,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set test_inputs [get_ports {in_data[*] in_valid out_ready ring_din ring_latch}]
   set_input_delay -clock core_clk -min 0.0 -add_delay $test_inputs
 
-  # out_ready's test hold is met by the delayed branch of its multiplexer,
-  # which the functional budget never uses, so each budget keeps to its own
-  # branch.
-  set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_out_link.u_ready_mux/A0]
+  # The input link's pins and out_ready meet their test hold on the delayed
+  # branch of their multiplexers, which the functional budgets never use, so
+  # each budget keeps to its own branch.
+  set functional_branches [get_pins {u_out_link.u_ready_mux/A0 g_in_data_hold*.u_hold.u_mux/A0 u_in_valid_hold.u_mux/A0}]
+  set test_branches [get_pins {g_in_data_hold*.u_hold.u_mux/A1 u_in_valid_hold.u_mux/A1}]
+  set_false_path -hold -from [get_clocks core_clk] -through $functional_branches
   set_false_path -from [get_clocks out_clk] -through [get_pins u_out_link.u_ready_mux/A1]
+  set_false_path -from [get_clocks in_clk] -through $test_branches
+
+  # out_clk is generated on its pad from the core_clk pin. With both corners
+  # loaded, its latency mixes the two corners' delays, which makes out_data
+  # look 2 ns short for setup and for hold. Those paths run from the pad
+  # register straight into the pads, with nothing for repair to change, and
+  # sign-off checks them one corner at a time, so the flow leaves them out.
+  set_false_path -to [get_clocks out_clk]
 }

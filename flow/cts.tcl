@@ -522,6 +522,99 @@ for {set round 0} {$round < 6} {incr round} {
 }
 note "group balance: $balance_index cells, group means [join [lmap gate $gates {format %.3f [flop_mean $gate]}] {, }] ns"
 
+# Output link lag
+#
+# out_clk leaves ahead of the core tree, and out_ready arrives 4.5 ns after
+# it, so the pad register's load select has only about a nanosecond after
+# the input pad. The output link's registers are therefore clocked as late
+# as the 3.5 ns insertion limit allows, at lag_target. Their out_data paths
+# have two nanoseconds to spare, and the paths from them back into the
+# compressor more.
+#
+# They leave their leaves in clusters of eight within their group. Each
+# cluster is fed from a net of its group's tree that is early enough, over
+# a buffer at the tap, delay cells and a buffer at the registers, and delay
+# cells go in one per cluster and round until each cluster's mean arrives.
+set lag_target 3.4
+set lag_tolerance 0.03
+set lag_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_2 0.1}
+set lag_pins {}
+foreach inst [$block getInsts] {
+  if {[string match u_out_link.* [plain [$inst getName]]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    lappend lag_pins [$inst findITerm CLK]
+  }
+}
+set lag_index 0
+set lag_clusters {}
+foreach gate $gates {
+  set tree_root [dict get $group_net $gate]
+  set members {}
+  foreach iterm [sinks_below $tree_root] {
+    if {[lsearch -exact $lag_pins $iterm] >= 0} {
+      lappend members [concat [pin_xy $iterm] [list $iterm]]
+    }
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+  set candidates [tap_candidates $tree_root]
+  foreach part [cluster $members 8] {
+    set pins [lmap point $part {lindex $point 2}]
+    set pins_xy [mean_xy $part]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net driver_arrival xy
+      if {$driver_arrival > $lag_target - 0.6} {
+        continue
+      }
+      set cost [distance $xy $pins_xy]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $candidate $cost]
+      }
+    }
+    if {$best eq ""} {
+      error "no tree net of [plain [$gate getName]] is early enough for the output link's registers"
+    }
+    set candidates [lsearch -all -inline -not -exact $candidates [lindex $best 0]]
+    lassign [lindex $best 0] tap driver_arrival tap_xy
+    set near [add_buffer sg13g2_buf_8 output_lag_$lag_index $tap $pins $tap_xy]
+    incr lag_index
+    set driver [add_buffer sg13g2_buf_4 output_lag_$lag_index [[$near findITerm X] getNet] $pins $pins_xy]
+    incr lag_index
+    lappend lag_clusters [list $pins [$driver findITerm A] $pins_xy]
+  }
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 10} {incr round} {
+  set added 0
+  set next {}
+  foreach item $lag_clusters {
+    lassign $item pins input xy
+    set gap [expr {$lag_target - [mean_arrival $pins]}]
+    if {$gap > $lag_tolerance} {
+      foreach {cell delay} $lag_cells {
+        if {$delay <= $gap - $lag_tolerance / 2 || $cell eq "sg13g2_buf_2"} {
+          break
+        }
+      }
+      set delay_cell [add_buffer $cell output_lag_$lag_index [$input getNet] [list $input] $xy]
+      set input [$delay_cell findITerm A]
+      incr lag_index
+      incr added
+    }
+    lappend next [list $pins $input $xy]
+  }
+  set lag_clusters $next
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+note [format "output link lag: %d cells for %d clusters, registers %s, target %.3f ns" $lag_index \
+  [llength $lag_clusters] [spread $lag_pins] $lag_target]
+
 # Group means, and the tree nets that could feed one more load
 foreach gate $gates {
   set flops {}

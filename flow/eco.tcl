@@ -60,7 +60,7 @@ if {$setup_wns >= 0 && $hold_wns >= $hold_margin && $slew_misses == 0} {
   note "nothing to repair"
   close $report
   file copy -force $build/8_2_route.odb $build/9_eco.odb
-  return
+  exit
 }
 
 # Repair

@@ -315,6 +315,14 @@ set window0 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist 0]
 place_macro_at $window0 $window_x [snap_y [expr {$core_y0 + [height $window1] + $pin_channel}] up] MX
 
 # Tile banks: two rows back to back about the core centre, pins outward.
+#
+# The banks block Metal1 to Metal4 and carry their supply upright on Metal4,
+# so the island is a wall to vertical routing almost 900 um wide. The upper
+# banks' nets that reach the logic south of it go round its ends or through
+# the channel between the two columns, which is therefore bank_channel wide.
+# With 40 um there the global route overflowed at the channel's mouths and
+# the island's ends.
+set bank_channel 120.0
 set banks {}
 foreach index {0 1 2 3} {
   lappend banks [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist $index]
@@ -323,8 +331,8 @@ set bank_width [width [lindex $banks 0]]
 set bank_height [height [lindex $banks 0]]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
-set west_x [snap_x [expr {$centre_x - $macro_gap / 2 - $bank_width}] down]
-set east_x [snap_x [expr {$centre_x + $macro_gap / 2}] up]
+set west_x [snap_x [expr {$centre_x - $bank_channel / 2 - $bank_width}] down]
+set east_x [snap_x [expr {$centre_x + $bank_channel / 2}] up]
 set upper_y [snap_y [expr {$centre_y + $macro_gap / 2}] up]
 set lower_y [snap_y [expr {$centre_y - $macro_gap / 2 - $bank_height}] down]
 place_macro_at [lindex $banks 0] $west_x $upper_y MX
@@ -373,10 +381,13 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
 # keep-out's blockage, so those are trimmed here, and the Metal1 rails that
 # follow the rows then stay out of it. The first row above the keep-out is
 # trimmed too: its lower rail would lie half inside the routing blockage,
-# and pdngen leaves cells on it without supply.
+# and pdngen leaves cells on it without supply. Rows east of the keep-out
+# start keep_out_margin clear of it, since the cells' NWell and the rails'
+# ends reach a little past the row's edge.
 set macro_halo 10.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+set keep_out_margin 2.0
 set rows_y1 [expr {$ky1 + [dbu $row_height]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -388,7 +399,7 @@ foreach row [$block getRows] {
   }
   set site [$row getSite]
   set pitch [$row getSpacing]
-  set sites [expr {([$box xMax] - $kx1) / $pitch}]
+  set sites [expr {([$box xMax] - $kx1 - [dbu $keep_out_margin]) / $pitch}]
   set name [$row getName]
   set orient [$row getOrient]
   set y [$box yMin]

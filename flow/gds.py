@@ -102,7 +102,7 @@ log(f"seal ring {seal_top.name}, {inside_seal.area() * final.dbu ** 2 / 1e6:.2f}
 # gets the kit's no-fill datatype over it, and the fill below honours it.
 x0, y0, x1, y1 = (float(value) for value in keep_out.split())
 keep_out_box = pya.Box(um(x0), um(y0), um(x1), um(y1))
-for spec in [ACTIV, GATPOLY] + METALS:
+for spec in [ACTIV, GATPOLY] + METALS + TOP_METALS:
     top.shapes(layer(spec, NOFILL)).insert(keep_out_box)
 log(f"no-fill over the keep-out ({x0:.1f} {y0:.1f}) to ({x1:.1f} {y1:.1f})")
 
@@ -262,7 +262,7 @@ for number, spec in enumerate(METALS[1:], start=2):
 
 for number, spec in enumerate(TOP_METALS, start=1):
     cell = fill_cell(f"FILL_TOPMETAL{number}", [(spec, pya.Box(um(1.55), um(1.55), um(6.55), um(11.55)))])
-    free = inside_seal - metal_blocks[spec].sized(um(1.5))
+    free = inside_seal - metal_blocks[spec].sized(um(1.5)) - nofill.sized(um(0.1))
     log(f"TopMetal{number}: {fill(free, [(cell, 8.1, 13.1)])} tiles")
 
 # A pattern that found no room would stand as a second top cell.

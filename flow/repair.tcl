@@ -3,13 +3,27 @@
 
 # The flow SDC adds the shift and capture paths once the tree is built, so
 # that hold repair sees the scan hops and the test clocks too.
+#
+# Setup repair (REPAIR_STEP setup) loads both corners. Hold repair (hold)
+# loads the fast corner alone: with both loaded, the clocks generated on the
+# test clock multiplexers take the slow corner's latency at the fast corner
+# too, and hold repair then pads the test paths into the muxed domains by a
+# nanosecond or more that sign-off, one corner at a time, does not ask for.
 set ::clock_tree_built 1
-set stage_input 7_1_cts.odb
+set step $::env(REPAIR_STEP)
+if {$step eq "hold"} {
+  set corners fast
+  set stage_input 7_2_setup.odb
+} else {
+  set stage_input 7_1_cts.odb
+}
 source [file join [file dirname [info script]] open.tcl]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
+
+if {$step eq "setup"} {
 
 # in_ready
 #
@@ -34,9 +48,10 @@ if {[llength $far_loads] > 0} {
     -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name in_ready_fanout
 }
+}
 estimate_parasitics -placement
 
-set report [open $build/reports/7_2_repair.rpt w]
+set report [open $build/reports/7_2_repair.rpt [expr {$step eq "setup" ? "w" : "a"}]]
 
 proc note {text} {
   puts $text
@@ -62,6 +77,8 @@ proc cell_area {} {
   }
   return [expr {$area / $::dbu / $::dbu}]
 }
+
+if {$step eq "setup"} {
 
 slacks "after tree"
 
@@ -111,6 +128,15 @@ if {[llength $chained] > 0} {
   slacks "setup again"
 }
 
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+slacks "placed"
+close $report
+write_db $build/7_2_setup.odb
+
+} else {
+
 # Hold at the fast corner
 #
 # A margin of 0.03 ns left nothing at sign-off on a block this size. The
@@ -130,15 +156,15 @@ foreach inst [$block getInsts] {
     incr hold_cells
   }
 }
-slacks "hold"
+slacks "hold (fast)"
 note [format "hold cells: %d, %.0f um2, %.2f%% of %.0f um2 of cells" $hold_cells $hold_area \
   [expr {100.0 * $hold_area / [cell_area]}] [cell_area]]
 
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-slacks "placed"
+slacks "placed (fast)"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/7_2_repair_rules.rpt
 close $report
-
 write_db $build/7_2_repair.odb
+}

@@ -64,6 +64,13 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/models/sram_2p_model
 name = ["u_pad_in_ready/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_ring_dout/pad", "u_pad_status_*/pad"]
 reason = "the board load of 10 pF lies above the pads' own capacitance limit"
 
+# The output link's registers hang about 1 ns below their group's tree, so
+# that out_ready, which arrives 4.5 ns after out_clk at its pin, reaches the
+# pad register's load select in time.
+[[timing.offset]]
+name = ["u_out_link.*"]
+reason = "the output link's registers are clocked about 1 ns after the core tree's mean for out_ready's input budget, and out_data's output budget has the time to spare"
+
 # Crossings
 
 # The ring's shift register leaves reset straight from the pin, because

@@ -42,6 +42,16 @@ memories' read paths use and their address paths afford.
 ``out_clk`` is forwarded straight from the pad's net over a line of strong buffers, one every
 400 um to the east pads, so that its 2 mm of wire loads neither the pad nor the trunk.
 
+The output link's registers are clocked late on purpose. ``out_clk`` leaves from the pad's
+net ahead of the core tree and ``out_ready`` arrives 4.5 ns after it, so with the registers
+at the tree's mean of about 3.1 ns the pad register's load select would miss setup by about
+0.6 ns. The clock tree stage takes them off their leaves in clusters of up to eight, feeds
+each cluster from an earlier net of its group's tree over a buffer, delay cells and a second
+buffer, and adds delay cells until each cluster's mean arrives at 3.4 ns, which keeps the
+latest of them under the 3.5 ns insertion limit. Their ``out_data`` budget has about 2 ns to
+spare, and the paths from them back into the compressor more. Sign-off lists them as registers
+clocked apart for pin timing.
+
 in_clk domain and test clocks
 -----------------------------
 
@@ -66,11 +76,17 @@ Timing repair
 
 After the tree the flow SDC is read again with ``clock_tree_built`` set. Port budgets then
 count from the tree, and the shift and capture paths come into view, with ``test_mode`` and
-``scan_en`` left free, so that hold repair covers every mode in one run. Both corners are
-loaded: setup is repaired where it is worst, at the slow corner, and hold at the fast corner
-with a margin of 0.03 ns. Setup repair can string single-fanout buffers along one side path,
-so chains of three or more are removed after the first pass, and a second pass sizes and
-clones instead. Hold buffers are counted by area against the 8% limit.
+``scan_en`` left free, so that hold repair covers every mode in one run. Setup is repaired
+with both corners loaded, where it is worst, at the slow corner. Setup repair can string
+single-fanout buffers along one side path, so chains of three or more are removed after the
+first pass, and a second pass sizes and clones instead.
+
+Hold is repaired in a session of its own with the fast corner alone, at a margin of 0.03 ns.
+With both corners loaded, the clocks generated on the test clock multiplexers take the slow
+corner's latency at the fast corner as well (about 3.0 ns where the fast corner gives 1.6 ns),
+and hold repair then padded the test paths into the ``in_clk`` and ``ring_clk`` domains by
+over a nanosecond that sign-off, which times one corner at a time, does not ask for. Hold
+buffers are counted by area against the 8% limit.
 
 Routing
 -------

@@ -84,10 +84,16 @@ window bank 1  ``u_compressor.u_window1``               MX     south-east corner
                                                                east edge
 window bank 0  ``u_compressor.u_window0``               MX     40 um off the east edge, 60 um
                                                                above bank 1
-tile banks 0,1 ``u_rotator.g_bank[0]``, ``[1]``         MX     centre, upper row, 40 um apart
+tile banks 0,1 ``u_rotator.g_bank[0]``, ``[1]``         MX     centre, upper row, 120 um apart
 tile banks 2,3 ``u_rotator.g_bank[2]``, ``[3]``         R0     centre, lower row, back to back
                                                                with 0 and 1 across 40 um
 ============== ======================================== ====== ===================================
+
+The tile banks block Metal1 to Metal4 and carry their supply upright on Metal4, so the island
+of four banks is a wall to vertical routing almost 900 um wide. Nets from the upper banks to
+the logic south of the island go round its ends or through the channel between its two
+columns, which is 120 um wide for that reason. With 40 um there, the global route overflowed
+at the channel's mouths and along the island's ends.
 
 The output link's pads fill the east edge from the window banks to the chain table. The four
 east macros therefore stand 40 um (one macro gap) off the core's east edge, and the 30 um of
