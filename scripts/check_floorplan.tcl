@@ -33,6 +33,32 @@ proc plain {name} {
   string map {\\ {}} $name
 }
 
+# Shapes of a routed wire as {layer xMin yMin xMax yMax}, a via by its top
+# layer. A dbWire has no shape list in Tcl, so its paths are walked.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
 # Pinout as the interface document gives it, in its own order
 proc pinout_from_document {} {
   set lines [split [read [open $::root/doc/interface.rst]] \n]
@@ -218,8 +244,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps $shape $kx0 $ky0 $kx1 $ky1]} {
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
         incr shapes
       }
     }
@@ -421,12 +448,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia]} {
-      set layer [[$shape getTechVia] getTopLayer]
-    } else {
-      set layer [$shape getTechLayer]
-    }
+  foreach shape [wire_shapes [$net getWire]] {
+    set layer [lindex $shape 0]
     if {[$layer getRoutingLevel] > $top_signal} {
       incr high_wires
     }
@@ -450,6 +473,36 @@ foreach inst [$block getInsts] {
     lappend root_nets [[$inst findITerm CLK] getNet]
   }
 }
+
+# Once the tree is built a flop hangs below clock buffers, and the gates
+# below delay cells, so a plain flop's clock is traced back through both
+# until it meets a gate's clock or the core_clk pad.
+set core_clk_pad ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "pad" && [[[$iterm getInst] getMaster] isPad]} {
+    set core_clk_pad [$iterm getInst]
+  }
+}
+proc on_root {net} {
+  for {set i 0} {$i < 100 && $net ne "NULL"} {incr i} {
+    if {[lsearch -exact $::root_nets $net] >= 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[$driver getInst] eq $::core_clk_pad} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set flops 0
 set plain_flops {}
 set counter_flops 0
@@ -461,7 +514,7 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   } elseif {[regexp {^sg13g2_df} $master_name]} {
     incr flops
-    if {[lsearch -exact $root_nets [[$inst findITerm CLK] getNet]] >= 0} {
+    if {[on_root [[$inst findITerm CLK] getNet]]} {
       incr counter_flops
     } else {
       lappend plain_flops [plain [$inst getName]]
@@ -542,6 +595,13 @@ if {$stitched == 0} {
       continue
     }
     set net [[$in_pad findITerm p2c] getNet]
+
+    # The chain takes the pin through its hold branch's multiplexer.
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "A0" && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+        set net [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
     set length 0
     set seen [dict create]
     while {[set iterm [next_scan_input $net]] ne ""} {

@@ -109,6 +109,7 @@ item "early sign-off of the placed database" placed:verdict=PARTIAL \
   signoff run signoff/kilim.toml --early "$build/6_dpl.odb" --out "$signoff_build/ci-early" -j "$threads"
 
 item "shift groups, chains and shift simulation" placed:status make "${make_args[@]}" scan-check
+item "own sign-off checks on made-up inputs" placed:status make "${make_args[@]}" checks-negative
 
 echo "make test took $(( ($(date +%s) - started) / 60 )) min $(( ($(date +%s) - started) % 60 )) s, logs in $logs"
 echo "$passed passed, $failed failed"
