@@ -216,6 +216,10 @@ What the bench does not check
   a tile's first word. Every tile is exactly 512 words, so in every run its first word enters
   the same entry and the bench has no way to move it.
 - Where flush tokens go, apart from the latency case, and how much link bandwidth they take.
+- The compressor's extension step position outside an extension, which is reloaded before any
+  use, and the window bank busy flags for a probe's third word, which only move a window write
+  by a cycle in which no probe needs it. Neither changes a pin in any bench run or in 180 more
+  tiles of every kind.
 - Pin timing. The simulation has no delays, so only the order of events at clock edges is
   checked.
 - TILES_OUT past 255 tiles, an ERROR_CLEAR in the same cycle as an error, and the status sampled
