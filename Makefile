@@ -158,6 +158,9 @@ placed-modes: place
 # routing and finishing.
 BACKEND := $(OPEN) $(SDC_FILES)
 
+# The extracted views and the hand-off SDC are the functional mode's.
+FUNC_SDC := SDC_FILE=$(abspath constraints/kilim_func.sdc)
+
 cts: place
 	$(call stage,cts,$(BUILD)/6_dpl.odb $(BACKEND) flow/cts.tcl,\
 	  $(BUILD)/7_1_cts.odb,$(STAGE_ENV) $(OPENROAD) flow/cts.tcl)
@@ -175,12 +178,15 @@ detail-route: global-route
 	$(call stage,detail_route,$(BUILD)/8_1_grt.odb $(BACKEND) flow/route.tcl,\
 	  $(BUILD)/8_2_route.odb,ROUTE_STEP=detail $(STAGE_ENV) $(OPENROAD) flow/route.tcl)
 
+# Parasitics of the routed wires, each corner in a session of its own, then
+# setup repair at the slow corner and hold repair at the fast one
 eco: detail-route
-	$(call stage,eco,$(BUILD)/8_2_route.odb $(BACKEND) flow/eco.tcl,\
-	  $(BUILD)/9_eco.odb,$(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
-
-# The hand-off SDC is the functional mode's.
-FUNC_SDC := SDC_FILE=$(abspath constraints/kilim_func.sdc)
+	$(call stage,eco,$(BUILD)/8_2_route.odb $(BACKEND) flow/eco.tcl flow/finish.tcl,\
+	  $(BUILD)/9_eco.odb,\
+	  VIEW_CORNER=slow VIEW_INPUT=8_2_route.odb $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl && \
+	  VIEW_CORNER=fast VIEW_INPUT=8_2_route.odb $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl && \
+	  ECO_STEP=setup $(STAGE_ENV) $(OPENROAD) flow/eco.tcl && \
+	  ECO_STEP=hold $(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,finish,$(BUILD)/9_eco.odb $(BACKEND) flow/finish.tcl flow/gds.py,\
@@ -202,11 +208,11 @@ checks-negative: place
 	python3 -m pytest -q -p no:cacheprovider tests/checks
 
 # Every level from a clean checkout to GDS, then the sign-off command in
-# full for both workloads and the own checks. Each runs to its end, and any
-# failure fails the target.
+# full, the shift workload's power and IR drop, and the own checks. Each
+# runs to its end, and any failure fails the target.
 signoff: views scan-check checks-negative
 	status=0; \
 	signoff run signoff/kilim.toml -j $(THREADS) || status=1; \
-	signoff run signoff/kilim-shift.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/kilim-shift || status=1; \
+	signoff run signoff/kilim-shift.toml --only lock,power,ir -j $(THREADS) --out $(SIGNOFF_BUILD)/kilim-shift || status=1; \
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
 	exit $$status

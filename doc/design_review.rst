@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by working concrete cases through
 pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each row gives the failing case, its severity, the
 fix that the plan now carries, and the test or run that covers it. Rows DR-11 to DR-14 come from
-a second reading of the plan. The coverage column names only tests and runs that exist; where a
+a second reading of the plan, and DR-15 to DR-17 from the first pass through layout. The coverage column names only tests and runs that exist; where a
 check is still missing, the row says so.
 
 .. list-table::
@@ -114,4 +114,29 @@ check is still missing, the row says so.
        would land in the process-monitor square.
      - The kit's no-fill layers are drawn over the square for every layer below TopMetal1, and
        the keep-out check reads the filled GDS.
-     - Not yet covered: the fill and GDS stages are not built yet.
+     - Own check ``check_gds.py`` (keep-out on the filled GDS) in ``make signoff``, with its
+       negative cases in ``tests/checks``.
+   * - DR-15
+     - serious
+     - In capture the input register hangs behind the group 0 test clock, about 1.6 ns after
+       the test clock's pin at the fast corner, so ``in_data`` and ``in_valid`` need hold delay
+       that their functional budget (4.5 ns against ``in_clk``) cannot carry. The r06 trial
+       ended at -0.325 ns there.
+     - A test-mode hold branch like ``out_ready``'s on each of the 17 pins (``hold_branch``),
+       with the scan chains starting behind it.
+     - Capture and shift hold at the fast corner in the sign-off run.
+   * - DR-16
+     - serious
+     - ``out_ready`` arrives 4.5 ns after ``out_clk`` at its pin and ``out_clk`` leaves ahead
+       of the core tree, so with the output link's registers at the tree's mean the load
+       select misses setup by about 0.6 ns.
+     - The clock tree stage clocks the output link's registers at 3.4 ns, as late as the
+       insertion limit allows, and sign-off lists them as registers clocked apart.
+     - Func setup at the slow corner in the sign-off run, and the insertion delay check.
+   * - DR-17
+     - serious
+     - The tile banks block Metal1 to Metal4 and carry their supply on Metal4, so the bank
+       island is a wall to vertical routing. With 40 um between its columns the global route
+       overflowed by 992 around it.
+     - 120 um between the bank columns.
+     - Global route overflow in every flow run (0 since).

@@ -1,15 +1,31 @@
-# ECO on the routed database: the remaining setup, hold and slew misses are
-# repaired on sign-off's parasitics where a sign-off run left them, and only
-# the nets that changed are routed again
+# ECO on the routed database: the remaining setup, slew and hold misses are
+# repaired on parasitics extracted from the routed wires, and only the nets
+# that changed are routed again.
+#
+# ECO_STEP setup loads the slow corner alone with 8_2_route_slow.spef and
+# repairs design rules and setup. ECO_STEP hold loads the fast corner alone
+# with 8_2_route_fast.spef, repairs hold, legalizes the new and resized
+# cells and routes the changed nets. Each corner has a session of its own,
+# since with both loaded the clocks generated on the test clock multiplexers
+# mix the corners' latencies. The extraction itself runs in sessions of its
+# own before this one, because extraction drops the router's patches from
+# the database in memory.
 
 set ::clock_tree_built 1
-set stage_input 8_2_route.odb
+set step $::env(ECO_STEP)
+if {$step eq "setup"} {
+  set corners slow
+  set stage_input 8_2_route.odb
+} else {
+  set corners fast
+  set stage_input 9_1_eco_setup.odb
+}
 source [file join [file dirname [info script]] open.tcl]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
-set report [open $build/reports/9_eco.rpt w]
+set report [open $build/reports/9_eco.rpt [expr {$step eq "setup" ? "w" : "a"}]]
 
 proc note {text} {
   puts $text
@@ -23,118 +39,223 @@ proc slacks {label} {
       [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
   }
   lappend values [sta::max_slew_violation_count]
-  note [format "%-10s setup wns %.3f tns %.1f, hold wns %.3f tns %.1f, slew misses %d" $label {*}$values]
+  note [format "%-16s setup wns %.3f tns %.1f, hold wns %.3f tns %.1f, slew misses %d" $label {*}$values]
   return $values
 }
 
-# The fill cells come out first, so that new and resized cells find room
-# and the parasitics below are read on the netlist that repair will edit.
-remove_fillers
-
-# Parasitics
-#
-# Sign-off extracts each corner afresh into build/signoff/kilim/parasitics.
-# Without them the global routes stand in. Extraction here would drop the
-# router's patches from the database that this stage writes.
-set spef_dir [file join [file dirname $build] signoff kilim parasitics]
-set spef_files {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef}
-set signoff_parasitics 1
-foreach {corner file} $spef_files {
-  if {![file exists $spef_dir/$file]} {
-    set signoff_parasitics 0
+# Each net's pins, with each pin's cell, master and place. A net whose
+# entry changes in a step loses its wires: repair moves, resizes, adds and
+# removes cells, and swaps the pins of a cell that stays where it is.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entry]
   }
-}
-if {$signoff_parasitics} {
-  foreach {corner file} $spef_files {
-    read_spef -corner $corner $spef_dir/$file
-  }
-  note "parasitics: sign-off's, from $spef_dir"
-} else {
-  estimate_parasitics -global_routing
-  note "parasitics: estimated from the global routes"
+  return $pins
 }
 
-lassign [slacks "routed"] setup_wns setup_tns hold_wns hold_tns slew_misses
-set hold_margin 0.03
-if {$setup_wns >= 0 && $hold_wns >= $hold_margin && $slew_misses == 0} {
-  note "nothing to repair"
-  close $report
-  file copy -force $build/8_2_route.odb $build/9_eco.odb
-  exit
-}
-
-# Repair
-#
-# Placed cells are locked, so that only new and resized cells move when the
-# placement is legalised. Each net whose pins changed or moved loses its
-# wires, and the detailed router takes them again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -max_passes 2000
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+proc unroute_changed {before} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [lsort $entry]} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
+  return $count
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Parasitics of the routed wires, at this session's corner. Nets that the
+# setup step changed are not in the fast corner's file and count as
+# unloaded, which makes their hold look worse, not better.
+read_spef $build/8_2_route_$corners.spef
+
+# The fill cells come out, so that new and resized cells find room.
+remove_fillers
+
+if {$step eq "setup"} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-note "changed cells $changed_cells, nets to route again [dict size $changed_nets]"
+  set before_pins [net_pins]
+  slacks "routed (slow)"
+  repair_design -slew_margin 10 -cap_margin 10
+  slacks "design rules (slow)"
 
-# Setup repair inside an incremental global route stopped this design with
-# GRT-0228 (an edge usage of 65535), so the guides are made afresh once the
-# edits are done. Nets that kept their wires keep them in detailed routing.
-global_route -congestion_report_file $build/reports/9_eco_congestion.rpt
+  # repair_design leaves slew misses on some routed nets, such as the
+  # window banks' inputs, whose wires go round the other bank from drivers
+  # placed beyond it. Each such driver is swapped for the next stronger cell
+  # of its kind, up to three times.
+  for {set round 0} {$round < 3} {incr round} {
+    report_check_types -max_slew -violators > $build/reports/9_eco_slew.rpt
+    set file [open $build/reports/9_eco_slew.rpt]
+    set drivers [dict create]
+    foreach line [split [read $file] \n] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isPad]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    close $file
+    set swapped 0
+    set buffered 0
+    dict for {name inst} $drivers {
+      set stronger_master ""
+      if {[regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} {
+        foreach stronger {2 4 8 16} {
+          set master [[ord::get_db] findMaster ${kind}_$stronger]
+          if {$stronger > $drive && $master ne "NULL"} {
+            set stronger_master $master
+            break
+          }
+        }
+      }
+      if {$stronger_master ne ""} {
+        $inst swapMaster $stronger_master
+        incr swapped
+        continue
+      }
 
-set route_options [list -output_drc $build/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_options
-for {set round 0} {$round < 3 && [check_antennas -report_file $build/reports/9_eco_antennas.rpt] > 0} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+      # A cell with no stronger kind gets a buffer right at its output,
+      # which takes all of its loads.
+      set output [$inst getFirstOutput]
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta::find_pin [$iterm getName]]
+        }
+      }
+      set box [$inst getBBox]
+      set net [sta::find_net [[$output getNet] getName]]
+      if {$net eq "NULL" || $net eq ""} {
+        note "slew round $round: no timing net for [$inst getName]"
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+        -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_slew_${round}_$buffered
+      incr buffered
+    }
+    note "slew round $round: $swapped drivers swapped for stronger cells, $buffered buffered"
+    if {$swapped + $buffered == 0} {
+      break
+    }
+  }
+
+  repair_timing -setup -setup_margin 0.02 -max_passes 2000
+  slacks "repaired (slow)"
+
+  # The cells that the hold step must leave free to move go with the
+  # database, and the nets that changed lose their wires here.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $name
+    }
+  }
+  set file [open $build/9_1_eco_setup.txt w]
+  puts $file [join $changed \n]
+  close $file
+  note "setup step: changed cells [llength $changed], nets unrouted [unroute_changed $before_pins]"
+  close $report
+  write_db $build/9_1_eco_setup.odb
+
+} else {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set file [open $build/9_1_eco_setup.txt]
+  set setup_changed [split [string trim [read $file]] \n]
+  close $file
+  set before_pins [net_pins]
+
+  slacks "routed (fast)"
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+  slacks "repaired (fast)"
+
+  # Placed cells are locked, so that only new and resized cells move when
+  # the placement is legalised.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $setup_changed $name] < 0 && [dict exists $before $name] &&
+        [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   filler_placement $fill_cells
   global_connect
-  detailed_route {*}$route_options
-}
+  check_placement -verbose
 
-# Sign-off's parasitics no longer describe the changed nets, so the result
-# is read on the global routes, and sign-off judges it afresh.
-estimate_parasitics -global_routing
-slacks "repaired"
-close $report
-write_db $build/9_eco.odb
+  # Each net whose pins changed in this step loses its wires too, and the
+  # detailed router takes every unrouted net again.
+  note "hold step: nets unrouted [unroute_changed $before_pins]"
+
+  # Setup repair inside an incremental global route stopped this design
+  # with GRT-0228 (an edge usage of 65535), so the guides are made afresh
+  # once the edits are done. Nets that kept their wires keep them in
+  # detailed routing.
+  global_route -congestion_report_file $build/reports/9_eco_congestion.rpt
+
+  set route_options [list -output_drc $build/reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_options
+  for {set round 0} {$round < 3 && [check_antennas -report_file $build/reports/9_eco_antennas.rpt] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_options
+  }
+  note "antenna violations left: [check_antennas -report_file $build/reports/9_eco_antennas.rpt]"
+
+  set markers 0
+  if {[file exists $build/reports/9_eco_drc.rpt]} {
+    set file [open $build/reports/9_eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+  }
+  note "router violations: $markers"
+  close $report
+  write_db $build/9_eco.odb
+}

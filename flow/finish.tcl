@@ -4,11 +4,18 @@
 # abstract, and streams final.gds. With VIEW_CORNER set to a corner it
 # loads that corner alone and writes its SPEF and Liberty model, because a
 # session with several corners gives every view the slow corner's delays.
+# VIEW_INPUT names another database, whose SPEF alone is written (the ECO
+# stage reads the routed database's so).
 
 set ::clock_tree_built 1
 if {[info exists ::env(VIEW_CORNER)]} {
   set corners [list $::env(VIEW_CORNER)]
   set stage_input final.odb
+  set view_name kilim
+  if {[info exists ::env(VIEW_INPUT)]} {
+    set stage_input $::env(VIEW_INPUT)
+    set view_name [file rootname $stage_input]
+  }
 } else {
   set stage_input 9_eco.odb
 }
@@ -68,11 +75,13 @@ if {![info exists ::env(VIEW_CORNER)]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set scale [dict get {slow 1.11 fast 0.89} $corner]
   adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-  write_spef $build/kilim_$corner.spef
-  read_spef $build/kilim_$corner.spef
+  write_spef $build/${view_name}_$corner.spef
 
   # Liberty model of the chip at that corner. The model counts its own
   # clock latency, so the source latency is zeroed.
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name kilim_$corner $build/kilim_$corner.lib
+  if {$view_name eq "kilim"} {
+    read_spef $build/kilim_$corner.spef
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name kilim_$corner $build/kilim_$corner.lib
+  }
 }

@@ -71,6 +71,13 @@ reason = "the board load of 10 pF lies above the pads' own capacitance limit"
 name = ["u_out_link.*"]
 reason = "the output link's registers are clocked about 1 ns after the core tree's mean for out_ready's input budget, and out_data's output budget has the time to spare"
 
+# The input link's port registers hang one buffer below the in_clk
+# multiplexer, the rest of the domain two, because in_ready's output budget
+# leaves one buffer level for the tree.
+[[timing.offset]]
+name = ["u_in_link.held*", "u_in_link.in_ready*"]
+reason = "the input register and the in_ready flop are clocked about 0.4 ns ahead of the in_clk domain's mean, since in_ready's output budget leaves one buffer level for their tree"
+
 # Crossings
 
 # The ring's shift register leaves reset straight from the pin, because

@@ -99,17 +99,13 @@ delay at the slow corner (the clock arrives 0.41 ns late against 0.10 ns through
 0.14 ns at the fast corner.
 
 In test mode the same pins are scan inputs and ordinary inputs with a minimum of 0 ns at the
-test clock's pin. The registers behind them are then clocked from the core tree, or from a
-gated test clock that is matched to it, so their clock arrives about 3.5 ns after the pin at
-the slow corner. The data path then needs about 3.7 ns of hold delay at the slow corner (and
-the fast-corner equivalent), and that delay sits on the functional path too:
-
-    4.08 - 1.05 x 3.7 = 0.2 ns
-
-That is all that is left at the slow corner for the wire from the pad to the register, so the
-input register must sit between its pads, as the floorplan places it. A shorter test-clock
-latency on the ``in_clk`` domain gives the same margin back one for one. If the input slew at
-the pins is sharper than assumed, the pad's falling delay gives up to 0.56 ns more.
+test clock's pin. The registers behind them are then clocked from the core tree, or from the
+group 0 test clock through the ``in_clk`` domain's tree, about 1.6 ns after the pin at the
+fast corner. That hold delay does not fit into the functional budget above, so each pin has a
+test-mode branch of eight delay cells (about 1.9 ns at the fast corner), which a kit
+multiplexer selects only when ``test_mode`` is 1 (see Input link pins in test mode). In func
+the case analysis on ``test_mode`` removes the branch, and in shift and capture it removes the
+direct input.
 
 in_ready
 --------
@@ -150,12 +146,15 @@ from the pad register to the pads. The output hold (a minimum of 0 ns) holds by 
 tree's insertion delay at either corner, since the data passes the whole core tree and the
 clock does not.
 
-``out_ready`` arrives up to 4.5 ns after ``out_clk`` at its pin, and ``out_clk`` itself is
-4.50 ns (late) after the ``core_clk`` edge, so the pin changes up to 9.0 ns after that edge.
-Through its input pad (1.28 ns), the kept multiplexer (0.24 ns) and about 0.5 ns of logic to
-the pad register's load select, it arrives at 11.0 ns, against
-10 + 0.95 x (0.14 + L) - 0.3 - 0.16 = 13.0 ns for L = 3.5. The margin of about 2 ns grows
-with L, so this path favours the late clock that the pad register has anyway.
+``out_ready`` arrives up to 4.5 ns after ``out_clk`` at its pin, and ``out_clk`` reaches its
+pin about 5.4 ns after the ``core_clk`` edge (slow corner, late: the pad, the buffer line and
+the output pad into 10 pF), so the pin changes up to 9.9 ns after that edge. Through its input
+pad (1.3 ns), the kept multiplexer (0.3 ns) and about 0.9 ns of logic to the pad register's
+load select, it arrives at about 12.4 ns. With the pad register on the core tree's mean
+(about 3.1 ns late, 2.9 ns early-derated) the requirement is
+10 + 2.9 - 0.3 - 0.35 = 12.25 ns, which misses. The clock tree stage therefore clocks the
+output link's registers at 3.4 ns (late-derated), as late as the 3.5 ns insertion limit
+allows, which gains about 0.3 ns. Their ``out_data`` budget above keeps over 1 ns.
 
 In capture ``out_ready`` is a plain input with a minimum of 0 ns at the test clock's pin. The
 pad register's clock is then about 3.7 ns later (slow, late-derated), so the pin's change would
@@ -274,12 +273,17 @@ the test-mode inputs:
   clock, in logically exclusive groups. They are created only after the tree is built,
   because the tree builder stops on two generated clocks at one pin (CTS-0114).
 - The functional mux clocks keep the 5 ns bounds against ``core_clk``.
-- Every input gets a minimum of 0 ns against ``core_clk`` as well, so hold repair adds the
-  test-mode delay worked out above. ``out_ready``'s test minimum is cut on its direct branch,
-  and its functional budget on its delayed branch.
+- Every input gets a minimum of 0 ns against ``core_clk`` as well, so hold repair sees the
+  test modes' input hold. The test minimum of ``out_ready``, ``in_data`` and ``in_valid`` is
+  cut on the direct input of their hold branch multiplexers, and their functional budgets on
+  the delayed one.
 - ``in_data`` reaches core flops only as a scan input, so the input link's budget does not
-  apply there.
-- ``test_mode`` and ``scan_en`` take 8 ns against ``core_clk``, with no minimum.
+  apply there. Scan hops into and out of the muxed domains are cut on the functional mux
+  clocks.
+- No path starts at ``test_mode`` or ``scan_en``.
+- ``out_clk``'s pad paths are left to sign-off: with both corners loaded, the generated
+  clock's latency mixes the corners' delays, and those paths have nothing for repair to
+  change.
 
 Sign-off never reads this file. It holds the mode pins by case analysis in each of its three
 modes instead.

@@ -228,3 +228,12 @@ What the bench does not check
   a latch is near may take either setting.
 - The literal latency bound in general. It is checked on two tiles at the ports, and the
   compressor's own assertion covers the rest.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d3b271a``, the last change that the first full pass through
+layout called for (the test-mode hold branches on the input link's pins). From there on an RTL
+change needs a reason from a sign-off report, a review row or a failing test, and the commit
+that makes it names that reason. The bench, coverage and mutants items stay in ``make test``
+for every landing.
