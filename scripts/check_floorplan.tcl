@@ -596,10 +596,13 @@ if {$stitched == 0} {
     }
     set net [[$in_pad findITerm p2c] getNet]
 
-    # The chain takes the pin through its hold branch's multiplexer.
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "A0" && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
-        set net [[[$iterm getInst] findITerm X] getNet]
+    # The chain takes the pin through its hold branch's multiplexer, which
+    # hold repair may have put behind buffers.
+    foreach reached [reached_nets $net] {
+      foreach iterm [$reached getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A0" && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+          set net [[[$iterm getInst] findITerm X] getNet]
+        }
       }
     }
     set length 0
