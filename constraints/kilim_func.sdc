@@ -101,14 +101,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # scan inputs
 
-# The first flop of chain k takes its scan data from in_data[k]. Scan
-# enable is 0 here, so that pin captures nothing, but the path is still a
-# crossing from in_clk and keeps a bound with no hold check: one in_clk
-# period from the pin, which the input delay, the pad and the wire to a flop
-# placed by its shift group fit, where the FIFO's half period does not. Scan
-# data pins exist only once the flow has swapped in the scan flops.
+# The first flop of chain k takes its scan data from in_data[k] through the
+# pin's hold branch. Scan enable is 0 here, so that pin captures nothing,
+# but the path is still a crossing from in_clk and keeps a bound with no
+# hold check: one in_clk period from the pin, which the input delay, the pad
+# and the wire to a flop placed by its shift group fit, where the FIFO's
+# half period does not. The bound is set through the hold branches rather
+# than from the pins, so that in_data stays a synchronous input of the input
+# register. Scan data pins exist only once the flow has swapped in the scan
+# flops.
 set scan_data_pins [get_pins -quiet */SCD]
 if {[llength $scan_data_pins] > 0} {
-  set_max_delay 10.0 -ignore_clock_latency -from [get_ports {in_data[*]}] -to $scan_data_pins
-  set_false_path -hold -from [get_ports {in_data[*]}] -to $scan_data_pins
+  set hold_outputs [get_pins {g_in_data_hold*.u_hold.u_mux/X}]
+  set_max_delay 10.0 -ignore_clock_latency -through $hold_outputs -to $scan_data_pins
+  set_false_path -hold -through $hold_outputs -to $scan_data_pins
 }

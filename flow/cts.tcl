@@ -527,15 +527,17 @@ note "group balance: $balance_index cells, group means [join [lmap gate $gates {
 # out_clk leaves ahead of the core tree, and out_ready arrives 4.5 ns after
 # it, so the pad register's load select has only about a nanosecond after
 # the input pad. The output link's registers are therefore clocked as late
-# as the 3.5 ns insertion limit allows, at lag_target. Their out_data paths
-# have two nanoseconds to spare, and the paths from them back into the
-# compressor more.
+# as the 3.5 ns insertion limit allows, at lag_target. That figure is read
+# on placement parasitics, which put the tree's arrivals about 12% later
+# than the routed wires do, so 3.85 ns here lands near 3.4 ns after routing.
+# Their out_data paths have two nanoseconds to spare, and the paths from
+# them back into the compressor more.
 #
 # They leave their leaves in clusters of eight within their group. Each
 # cluster is fed from a net of its group's tree that is early enough, over
 # a buffer at the tap, delay cells and a buffer at the registers, and delay
 # cells go in one per cluster and round until each cluster's mean arrives.
-set lag_target 3.4
+set lag_target 3.85
 set lag_tolerance 0.03
 set lag_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_2 0.1}
 set lag_pins {}

@@ -102,12 +102,12 @@ if {$step eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
   slacks "design rules (slow)"
 
-  # repair_design leaves slew misses on some routed nets, such as the
-  # window banks' inputs, whose wires go round the other bank from drivers
-  # placed beyond it. Each such driver is swapped for the next stronger cell
-  # of its kind, up to three times.
+  # repair_design leaves slew and capacitance misses on some routed nets,
+  # such as long ones to and from a memory. Each such driver is swapped for
+  # the next stronger cell of its kind, or buffered at its pin where there
+  # is none, in up to three rounds.
   for {set round 0} {$round < 3} {incr round} {
-    report_check_types -max_slew -violators > $build/reports/9_eco_slew.rpt
+    report_check_types -max_slew -max_capacitance -violators > $build/reports/9_eco_slew.rpt
     set file [open $build/reports/9_eco_slew.rpt]
     set drivers [dict create]
     foreach line [split [read $file] \n] {
@@ -124,13 +124,14 @@ if {$step eq "setup"} {
       }
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isPad]} {
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
+        dict set drivers [$driver getName] $driver
       }
     }
     close $file
     set swapped 0
     set buffered 0
-    dict for {name inst} $drivers {
+    dict for {name output} $drivers {
+      set inst [$output getInst]
       set stronger_master ""
       if {[regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} {
         foreach stronger {2 4 8 16} {
@@ -147,23 +148,27 @@ if {$step eq "setup"} {
         continue
       }
 
-      # A cell with no stronger kind gets a buffer right at its output,
-      # which takes all of its loads.
-      set output [$inst getFirstOutput]
+      # A cell with no stronger kind, or a memory output, gets a buffer
+      # right at its output pin, which takes all of its loads.
       set loads {}
       foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isInputSignal]} {
           lappend loads [sta::find_pin [$iterm getName]]
         }
       }
-      set box [$inst getBBox]
+      lassign [$output getAvgXY] found x y
+      if {!$found} {
+        set box [$inst getBBox]
+        set x [$box xMax]
+        set y [$box yMin]
+      }
       set net [sta::find_net [[$output getNet] getName]]
       if {$net eq "NULL" || $net eq ""} {
         note "slew round $round: no timing net for [$inst getName]"
         continue
       }
       insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
-        -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name eco_slew_${round}_$buffered
       incr buffered
     }

@@ -311,8 +311,13 @@ set window1 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist 1]
 set window_x [snap_x [expr {$east_x1 - [width $window1]}] down]
 place_macro_at $window1 $window_x $core_y0 MX
 
+# Window bank 1's pins face window bank 0's back, and the registers on its
+# outputs and inputs must sit between the two, since its outputs drive
+# 64 fF at most. With a 60 um channel the placer put them beyond bank 0, and
+# the nets round it broke the slew and capacitance limits.
+set window_channel 150.0
 set window0 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist 0]
-place_macro_at $window0 $window_x [snap_y [expr {$core_y0 + [height $window1] + $pin_channel}] up] MX
+place_macro_at $window0 $window_x [snap_y [expr {$core_y0 + [height $window1] + $window_channel}] up] MX
 
 # Tile banks: two rows back to back about the core centre, pins outward.
 #
