@@ -246,6 +246,14 @@ log(f"Metal1: {fill(free, [(cell, 5.0, band)], row_height, row_y + 0.22)} tiles"
 # squares, all 0.42 um clear of each other and of the wires. Without them
 # Metal2 and Metal3 stayed under their 25% in the routed core's 800 um
 # windows.
+#
+# The 800 um density windows that hold part of the keep-out lose that part
+# to it, and on the r07 layout the one at (400, 400) held Metal2 and Metal3
+# at 23.5% and 23.8% against their minimum of 25%. Within keep_out_reach of
+# the keep-out, Metal2 and Metal3 therefore take 4.58 um squares, 0.42 um
+# apart and clear of the wires, the kit's minimum.
+keep_out_reach = 900.0
+near_keep_out = pya.Region(keep_out_box.enlarged(um(keep_out_reach), um(keep_out_reach))) & inside_seal
 square = {2: 4.0, 3: 3.5, 4: 3.5, 5: 3.5}
 vertical = {2: True, 3: False, 4: True, 5: False}
 for number, spec in enumerate(METALS[1:], start=2):
@@ -258,6 +266,26 @@ for number, spec in enumerate(METALS[1:], start=2):
     small = fill_cell(f"FILL_METAL{number}_SMALL", [(spec, pya.Box(um(0.42), um(0.42), um(1.42), um(1.42)))])
     free = inside_seal - metal_blocks[spec].sized(um(0.02)) - nofill.sized(um(0.1))
     patterns = [(cell, 5.0, 5.0), (bar, *bar_size), (small, short, short)]
+    if number in (2, 3):
+        dense = fill_cell(f"FILL_METAL{number}_DENSE", [(spec, pya.Box(um(0.21), um(0.21), um(4.79), um(4.79)))])
+        dense_free = (inside_seal & near_keep_out) - metal_blocks[spec].sized(um(0.21)) - nofill.sized(um(0.1))
+        log(f"Metal{number} near the keep-out: {fill(dense_free, [(dense, 5.0, 5.0)])} dense tiles")
+        free = free - near_keep_out
+        patterns_near = [(bar, *bar_size), (small, short, short)]
+        near_free = (inside_seal & near_keep_out) - metal_blocks[spec].sized(um(0.02)) - nofill.sized(um(0.1))
+        # What the dense squares left near the keep-out takes bars and small squares, clear of the
+        # dense squares by their own margin.
+        dense_shapes = pya.Region(top.begin_shapes_rec(final.layer(spec[0], FILLER)))
+        near_free = near_free - dense_shapes.sized(um(0.02))
+        log(f"Metal{number} near the keep-out: {fill(near_free, patterns_near)} more tiles")
+
+        # The last gaps there take 1 um squares at the kit's minimum spacing
+        # of 0.42 um, to wires and to the fill around them.
+        micro = fill_cell(f"FILL_METAL{number}_MICRO", [(spec, pya.Box(um(0.21), um(0.21), um(1.21), um(1.21)))])
+        placed = pya.Region(top.begin_shapes_rec(final.layer(spec[0], FILLER)))
+        micro_free = (inside_seal & near_keep_out) - metal_blocks[spec].sized(um(0.21)) - \
+            placed.sized(um(0.21)) - nofill.sized(um(0.1))
+        log(f"Metal{number} near the keep-out: {fill(micro_free, [(micro, 1.42, 1.42)])} small squares")
     log(f"Metal{number}: {fill(free, patterns)} tiles")
 
 for number, spec in enumerate(TOP_METALS, start=1):

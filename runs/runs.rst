@@ -3,9 +3,10 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C)
-in func mode unless a column says otherwise, with ideal clocks and placement parasitics, since
-no run has reached the clock tree yet. Hold, overflow and DRC wait for the clock tree and
-routing. Instances count every cell of the synthesized netlist, pads and memories included.
+in func mode unless a column says otherwise. Up to r05 it was read with ideal clocks and
+placement parasitics; from r07 on, sign-off's figures are read on the routed layout, one mode
+and corner a session. Instances count every cell of the synthesized netlist, pads and memories
+included.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +74,17 @@ routing. Instances count every cell of the synthesized netlist, pads and memorie
      - 0 router violations
      - not run
      - 864,146 after repair
+   * - r07
+     - 492fc99
+     - GDS and sign-off in full
+     - 47,659 (34,872)
+     - -0.839 / -11.51 (sign-off)
+     - +0.034 shift and capture, fast
+     - 0
+     - 0 router; deck below
+     - 872,696 final
 
-Records: `r01`_ to `r06`_ below.
+Records of r01 to r07 follow.
 
 r01: first synthesis
 ====================
@@ -207,3 +217,131 @@ about 0.5 ns after group 0, so capture hold on in_data competes with the input l
 budget: a design conflict still open. No signoff run has read either database, and the full
 DRC deck, LVS and IR drop have not been run. The
 stages are in the Makefile (``make cts`` to ``make finish``) but outside ``make test``.
+
+r07: first full pass to GDS and sign-off
+========================================
+
+The flow of 492fc99 ran from synthesis to the filled GDS with its seal ring in the project's
+build, and ``signoff run signoff/kilim.toml`` read the result in full (a copy of the files in
+a checkout of 492fc99). Three changes had already come from diagnosing the r06 trial before
+this run:
+
+- Hold repair runs with the fast corner alone. With both corners loaded, the clocks generated
+  on the test clock multiplexers took the slow corner's latency at the fast corner (3.00 ns
+  where the fast corner alone gives 1.63 ns), and hold repair padded the test paths into the
+  in_clk and ring_clk domains. Hold cells fell from 259 to 63.
+- The input link's pins got test-mode hold branches (RTL, d3b271a), which r06 lacked
+  (capture hold -0.325 ns there).
+- The global route first overflowed by 992 around the tile bank island, almost all in
+  gcells inside the banks, since the banks block Metal1 to Metal4 and carry their supply on
+  Metal4. Opening the channel between the bank columns from 40 to 120 um gave 0 overflow in 5
+  extra iterations, and 3.35 m of wire against 3.62 m.
+
+Detailed routing finished with 0 router and 0 antenna violations after two diode rounds. The
+ECO extracted the routed wires and repaired one corner a session::
+
+   routed (slow)    setup wns -1.816 tns -70.1, hold wns -0.006 tns -0.0, slew misses 73
+   repaired (slow)  setup wns -0.360 tns -8.1, hold wns -0.006 tns -0.0, slew misses 65
+   routed (fast)    setup wns 2.410 tns 0.0, hold wns -0.070 tns -0.1, slew misses 24
+   repaired (fast)  setup wns 2.410 tns 0.0, hold wns 0.031 tns 0.0, slew misses 24
+
+A first ECO run stopped in detailed routing with DRT-0206 (two nets with a pin not reached):
+repair had swapped a cell's pins without moving it, and only nets on moved cells had lost
+their wires. The ECO now compares every net's pins before and after.
+
+Sign-off (lines from its report)::
+
+   FAIL  crossings    17 of 18 items passed
+           fail unlisted/func: 16 crossings with no [[crossing]] entry: in_data[9]
+           (asynchronous) to u_in_link.held_word[9] (in_clk)
+   FAIL  electrical   10 of 28 items passed
+           fail slew/func/slow_1p08V_125C: 23 pins over; worst
+           u_compressor.u_window1.g_256x32.u_macro/B_ADDR[5] 1.751 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 8 pins over; worst
+           u_compressor.u_window1.g_256x32.u_macro/A_DOUT[16] 169.9 fF (at most 64)
+   FAIL  slack        56 of 57 items passed
+           fail setup/func/slow_1p08V_125C: -0.83917 ns, ... to
+           u_compressor.u_window1.g_256x32.u_macro/B_ADDR[5]; 59 of 14255 endpoints miss
+   FAIL  routing      5 of 6 items passed
+           fail top_layer: 50 nets above Metal5: core_clk on TopMetal2 at 1198.000 2425.000 um
+   FAIL  gatesim      23 of 24 items passed
+           fail final/test=capture: ... shift: ring_dout changed 2 times in 400 cycles
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 1278 of 6707 registers' next states differ from the RTL
+   PASS  lvs, ir (VDD 0.53%, VSS 0.44% at the func workload), power, equiv, clocks, sdc,
+         constrained, exceptions, antenna, placement, macros, grid, corners, bench, coverage
+
+Diagnosis and fixes for r08:
+
+- crossings: a maximum delay from a pin makes sign-off take it as asynchronous, and the SDC
+  bounded in_data's scan-input paths from the pins. The bound now runs through the hold
+  branches' outputs; a crossings run on this layout then passes.
+- electrical and the worst setup paths: window bank 1's pins face window bank 0's back across
+  60 um, and the placer put its registers beyond bank 0, so its nets ran round it. The
+  channel is now 150 um. The ECO also buffers a memory output or a cell with no stronger kind
+  at its pin.
+- out_ready missed setup by 0.380 ns (skid_word[0]). The output link's registers had reached
+  only 3.06 ns after routing for 3.4 ns aimed at on placement parasitics, so the lag now aims
+  at 3.85 ns.
+- routing top_layer: the 50 nets are the chip's signal pins, whose bond pads are TopMetal2 in
+  the kit's pad cells; no signal wire lies above Metal5 (own floorplan check). Listed in
+  ``signoff/pending``.
+- gatesim and rtl: diagnosed separately (see the closing lines of r08).
+
+Own checks on this layout (``scripts/own_checks.sh``): reset simulation, insertion delay
+(3.059 ns at most, slow corner with the SDC's derates), hold buffers (0.13% of cell area),
+flops per shift edge (25.0% in each group), chains (861 and 7 x 860 flops), keep-out and
+TM2.bR on the filled GDS all passed; the floorplan check failed its chain trace, which did not
+follow hold buffers ahead of the hold branches, and was fixed.
+
+.. image:: pictures/r07_final.png
+   :width: 500
+
+r08: second full pass, after r07's fixes
+========================================
+
+The flow of 8a3e... (the fixes listed under r07) rebuilt everything from synthesis, and
+``signoff run signoff/kilim.toml --record`` read the result in the project's build; the shift
+workload ran as ``signoff run signoff/kilim-shift.toml --only lock,power,ir``. Global route
+again had no overflow, detailed routing and the ECO's reroute ended with 0 router and 0
+antenna violations, and the ECO took setup at the slow corner from -1.966 to -0.329 ns and
+hold at the fast corner from -0.072 to +0.031 ns on the extracted wires::
+
+   routed (slow)    setup wns -1.966 tns -15.9, hold wns -0.010 tns -0.0, slew misses 97
+   repaired (slow)  setup wns -0.329 tns -3.3, hold wns -0.010 tns -0.0, slew misses 38
+   routed (fast)    setup wns 2.442 tns 0.0, hold wns -0.072 tns -0.2, slew misses 24
+   repaired (fast)  setup wns 2.442 tns 0.0, hold wns 0.031 tns 0.0, slew misses 24
+
+Worst slack by mode and corner (ns), from sign-off's reports:
+
+======= ========= ========= ========= ========= ========= =========
+mode    setup     setup     setup     hold      hold      hold
+        slow      typical   fast      slow      typical   fast
+======= ========= ========= ========= ========= ========= =========
+func    -0.318    +1.571    +2.470    +0.107    +0.057    +0.006
+shift   +2.382    +5.576    +7.306    +0.179    +0.066    +0.006
+capture +2.382    +5.576    +7.306    +0.107    +0.057    +0.006
+======= ========= ========= ========= ========= ========= =========
+
+What the r07 fixes gained: crossings now pass, the memory output capacitance misses are gone,
+and the worst setup path is no longer at the window banks. What is left:
+
+- out_ready still misses by 0.318 ns. Its registers' clock came 0.38 ns later than in r07,
+  but the load-select logic got 0.32 ns slower: a three-input gate now drives five loads
+  through 36.7 fF in 0.48 ns. The lag also put those 37 registers at 3.636 ns with the late
+  derate, over the 3.5 ns insertion limit; the two targets need a shallower load select.
+- 23 memory input pins exceed their slew limit at the slow corner (worst 1.939 ns against
+  0.595 ns). The ECO buffered their drivers, but judged the result on the old wire's
+  parasitics, so the long wire from the new buffer to the memory was not seen.
+- Two clock pins reach 160 ps of slew at the typical corner against 150 ps.
+- The bench's capture run fails on the final netlist (not on the RTL or the synthesized
+  netlist), and the rtl check reports 1,278 registers whose next state differs from the RTL,
+  all in the rotator's arrays, its output data, a decoder issue register and 24 history
+  inputs; equivalence between the final and the synthesized netlist passes.
+
+Own checks: reset simulation, hold buffers (0.19%), flops per shift edge (25.0%), chains
+(861 and 7 x 860), keep-out and TM2.bR on the filled GDS, pin sides and utilization passed;
+insertion delay failed at 3.636 ns (the lagged registers; the rest of the tree reaches 2.889 ns).
+
+.. image:: pictures/r08_final.png
+   :width: 500

@@ -8,68 +8,76 @@ the compressor codes the rotated tile again for the output link. A daisy-chained
 sets rotation and chain depth and reads status. The chip has nine SRAMs, 64 pads and four
 staggered scan shift groups.
 
-![Placed layout, run r05](runs/pictures/r05_placed.png)
+![Routed and filled layout, run r07](runs/pictures/r07_final.png)
 
 ## Targets and results
 
-Every figure names the run that made it (records in `runs/runs.rst`). Timing is at the slow
-corner with ideal clocks and placement parasitics: no clock tree has been built yet.
+Every figure names the run that made it (records in `runs/runs.rst`). Timing figures come from
+`signoff`, which extracts the routed layout and times each mode and corner in a session of its
+own.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | bench, 0f18ea1 |
-| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | bench, 0f18ea1 |
-| one cycle per chain-link read at depth 8 | exactly | 3 cycles a tile under the bench's prediction (6,337 against 6,340) | bench, 0f18ea1 |
-| testbench | every run passes | 12 of 12 runs; coverage passes | bench, 0f18ea1 |
-| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, listed in `signoff/pending`); control passes | bench, 7c25cc0 |
-| instances | about 31,000 (ceiling 62,000) | 47,501, 34,750 without synthesis buffers | r05, 0f18ea1 |
-| core clock, func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.095 ns, TNS 0 (placed, ideal clocks) | r05, 0f18ea1 |
-| shift and capture setup | 20 ns test clock | WNS +1.930 ns (placed, ideal clocks) | r05, 0f18ea1 |
-| out_ready budget | 4.5 ns after out_clk | -3.265 ns with the capture clock still ideal | r05, 0f18ea1 |
-| hold, both corners | met | not run (needs the clock tree) | - |
-| insertion delay | at most 3.5 ns from the pad | not run | - |
-| outline | square core at 50%, or pad-bound | core 1,819.7 x 1,818.2 um, die 2,530 um (pad-bound), 44.9% | r04, 0b9093d |
-| shift groups | no edge over 30% of flops | 25.0% (four groups of 1,709 to 1,710 flops) | r04, 0b9093d |
-| scan chains | eight, lengths within 2% | 854 to 855 flops, 2 lockup latches | r04, 0b9093d |
-| hold buffers | under 8% of cell area | not run | - |
-| IR drop | under 1.6% at the simulated power, both workloads | not run | - |
-| DRC, LVS | clean | not run | - |
+| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r08, fb0e... |
+| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r08 |
+| testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r08 |
+| gate-level bench | every run on both netlists | synthesized netlist 12 of 12; final netlist 11 of 12 (the capture run fails, see `signoff/pending`) | r08 |
+| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, listed); control 17 of 20 (85%) | r08 |
+| instances | about 31,000 (ceiling 62,000) | 47,659 synthesized, 34,872 without synthesis buffers; 50,144 placed | r08 |
+| die and core | square core, pad-bound | die 2,530 x 2,530 um (6.40 mm2), core 1,819.7 x 1,818.2 um (3.31 mm2) | r08 |
+| starting utilization | about 50% | 45.2% (cells and memories) | r08 |
+| func setup, slow | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS -0.318 ns, TNS -3.56 ns (19 endpoints, all out_ready into the output link) | r08 |
+| func setup, typical and fast | met | +1.571 ns, +2.470 ns | r08 |
+| shift and capture setup | 20 ns test clock | +2.382 ns slow, +5.576 typical, +7.306 fast | r08 |
+| hold, every mode | met at every corner | func +0.107 / +0.057 / +0.006 ns (slow, typical, fast); shift +0.179 / +0.066 / +0.006; capture +0.107 / +0.057 / +0.006 | r08 |
+| insertion delay | at most 3.5 ns from the pad, slow | 3.636 ns at the output link's lagged registers (late-derated), 2.889 ns at every other clock pin; miss listed | r08, own check |
+| hold buffers | under 8% of cell area | 0.19% (102 cells) | r08, own check |
+| shift groups | no edge over 30% of flops | 25.0% (1,720 or 1,721 flops a group) | r08, own check |
+| scan chains | eight, lengths within 2% | 861 and 7 x 860 flops, 0.12% apart, 2 lockup latches | r08, own check |
+| global route overflow | none | 0 | r08 |
+| router and antenna violations | none | 0 and 0 | r08 |
+| DRC | clean | DRC_RESULT | r08 |
+| LVS | clean | LVS_RESULT | r08 |
+| IR drop, func workload | at most 1.6% | IR_FUNC | r08 |
+| IR drop, shift workload | at most 1.6% | IR_SHIFT | r08 |
+| power, func workload | reported | POWER_FUNC | r08 |
 
-The design is not signed off: the sign-off command has run its function, constraint and
-floorplan checks only (see below and `signoff/pending`).
+The design is not signed off. The items that fail stand in `signoff/pending` with their
+figures and causes.
+
+## RTL freeze
+
+The RTL is frozen at commit d3b271a (see the specification, RTL freeze). Later RTL changes need
+a reason from a sign-off report, a review row or a failing test.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review table (`doc/`), reference model, RTL of every
-unit at full size with all nine memories and 64 pads, the top-level testbench (all 12 runs
-pass, coverage passes), constraints for func, shift and capture, synthesis, floorplan with the pad ring and the
-process-monitor keep-out, scan replacement, power grid, global placement, the DFT stage
-(shift groups and eight chains), detailed placement and the placed checks.
+Closed: specification, interface and review table (`doc/`), reference model, RTL of every unit
+at full size with all nine memories and 64 pads, the top-level testbench (all 12 runs pass,
+coverage passes), constraints for func, shift and capture, and the whole flow from synthesis
+to the filled GDS with its seal ring: floorplan with the pad ring and the process-monitor
+keep-out, scan replacement, power grid, placement, the DFT stage (four shift groups, eight
+chains), clock trees, repair, routing, ECO, fill and hand-off views.
 
-Open:
-- mutants: 24 of 30 caught against 26 needed, listed in `signoff/pending`; the survivors sit
-  in shift-mode memory disables, a reset bypass and compressor details that change only cycles;
-- clock tree, routing, fill, seal ring and GDS, with hold, insertion delay, IR drop, DRC and
-  LVS: the stages exist and routed once with no router violation (r06), but setup missed by
-  2.3 ns and hold by 2.2 ns there, undiagnosed, and nothing after routing has run;
-- out_ready's budget, which the clock tree must recover by clocking the output link's
-  registers late (run r04);
-- gate-level simulation and equivalence, which need the final netlist.
+OPEN_LIST
 
 ## Tools
 
 The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
-Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 kit (`$PDK_ROOT`), and
-`signoff`, the installed sign-off command, which is the project's sign-off: only its
-SIGNOFF PASS is signed off.
+Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pytest, the IHP SG13G2
+kit (`$PDK_ROOT`), and `signoff`, the installed sign-off command, which is the project's
+sign-off: only its SIGNOFF PASS is signed off. Where `signoff` cannot judge an item for this
+design, the pending row's reason starts with `tool:`, and the smallest own check that stands
+in is named there.
 
 ## Use
 
 The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs the
-function checks of `signoff` (lock, design, bench, coverage, mutants), the model and unit tests, the flow
-from synthesis through detailed placement, the floorplan and scan checks and their negative
-cases, an early sign-off of the placed database and the scan shift simulation, and ends with
-a line `N passed, M failed`. It takes about 9 minutes at 8 threads.
+function checks of `signoff` (lock, design, bench, coverage, mutants), the model and unit
+tests, the flow from synthesis through detailed placement, the floorplan and scan checks and
+their negative cases, an early sign-off of the placed database, the scan shift simulation and
+the own sign-off checks on made-up inputs, and ends with a line `N passed, M failed`. It takes
+about 18 minutes at 8 threads.
 
 | command | does |
 |---|---|
@@ -78,12 +86,13 @@ a line `N passed, M failed`. It takes about 9 minutes at 8 threads.
 | `make check` | floorplan and scan targets on the placed database |
 | `make scan-check` | shift groups, chain definition for the tester, scan shift simulation |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts` ... `make finish` | clock tree, repair, routing, ECO, views and GDS (tried once, run r06; not in `make test`) |
-| `make signoff` | everything to GDS, then `signoff` in full for both workloads (not yet run) |
+| `make cts repair global-route detail-route eco finish views` | clock tree to the filled GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty per corner) |
+| `make own-checks` | the own sign-off checks on the final views |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff` in full, the shift workload's power and IR drop, and the own checks (about 3 hours) |
 | `make test` | the CI items |
 
 A stage is rerun only when the content of its inputs changes. `THREADS` (default 8) is passed
-to every tool. The flow is flat, one level, so flat timing across a hierarchy does not apply.
+to every tool. The chip is flat, one level, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -92,10 +101,10 @@ to every tool. The flow is flat, one level, so flat timing across a hierarchy do
 | `rtl/` | SystemVerilog, one module per file; memories, clock gates, clock muxes and synchronizers behind wrappers |
 | `tb/` | top-level testbench and our own SRAM models, which fail on a same-word access |
 | `model/` | Python reference model of the token format, decoder, rotator and compressor |
-| `tests/` | model tests, unit tests, scan script tests, and the project's own cases |
+| `tests/` | model tests, unit tests, scan and own-check tests, and the project's own cases |
 | `constraints/` | SDC for func, shift and capture, and the flow's SDC |
 | `flow/` | synthesis settings and our own OpenROAD stages |
-| `scripts/` | floorplan, scan and CI scripts |
+| `scripts/` | floorplan, scan, own sign-off checks and CI scripts |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
