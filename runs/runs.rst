@@ -83,6 +83,15 @@ included.
      - 0
      - 0 router; deck below
      - 872,696 final
+   * - r08
+     - f7fef92
+     - GDS and sign-off in full
+     - 47,659 (34,872)
+     - -0.318 / -3.56 (sign-off)
+     - +0.006 at the fast corner, every mode
+     - 0
+     - 0 router; deck below
+     - 875,207 final
 
 Records of r01 to r07 follow.
 
@@ -300,9 +309,11 @@ follow hold buffers ahead of the hold branches, and was fixed.
 r08: second full pass, after r07's fixes
 ========================================
 
-The flow of 8a3e... (the fixes listed under r07) rebuilt everything from synthesis, and
+The flow of f7fef92 (the fixes listed under r07) rebuilt everything from synthesis, and
 ``signoff run signoff/kilim.toml --record`` read the result in the project's build; the shift
-workload ran as ``signoff run signoff/kilim-shift.toml --only lock,power,ir``. Global route
+workload ran as ``signoff run signoff/kilim-shift.toml --only lock,power,ir``. Its GDS was
+streamed with an intermediate version of the fill near the keep-out (4.5 um squares within
+600 um), which was not committed; the committed ``flow/gds.py`` fills denser there. Global route
 again had no overflow, detailed routing and the ECO's reroute ended with 0 router and 0
 antenna violations, and the ECO took setup at the slow corner from -1.966 to -0.329 ns and
 hold at the fast corner from -0.072 to +0.031 ns on the extracted wires::

@@ -18,7 +18,7 @@ own.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r08, fb0e... |
+| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r08, f7fef92 |
 | white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r08 |
 | testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r08 |
 | gate-level bench | every run on both netlists | synthesized netlist 12 of 12; final netlist 11 of 12 (the capture run fails, see `signoff/pending`) | r08 |
