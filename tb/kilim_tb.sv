@@ -62,6 +62,15 @@ module kilim_tb;
   localparam int BUSY_LAG = 16;
   localparam int DEPTH_TOLERANCE = 8;
 
+  // Scan chain heads: the in_clk domain's flops open chain 0, the ring_clk domain's open chain 6
+  localparam int IN_DOMAIN_FLOPS = 297;
+  localparam int RING_DOMAIN_FLOPS = 27;
+  localparam int RING_BITS = 16;
+  localparam int SHIFT_COMPARED = 40;
+
+  // Least distance of a reset release from a rising clock edge
+  localparam real EDGE_GUARD = 0.5;
+
   // Run state. The clock processes wait for started, so that nothing runs on values the
   // simulator may have filled in at time 0.
   string test_name;
@@ -71,6 +80,7 @@ module kilim_tb;
   int unsigned seed;
   prng_c random;
   longint core_cycle = 0;
+  realtime core_rise_time;
   int failures = 0;
   bit reset_seen = 0;
   bit core_run = 1;
@@ -96,6 +106,7 @@ module kilim_tb;
   bit in_hold;
   bit in_on_core;
   int in_ready_edge;
+  realtime in_rise_time;
 
   // Output link
   int out_ready_percent;
@@ -111,6 +122,16 @@ module kilim_tb;
 
   // In test mode the output is only checked while capture_checks is set
   bit capture_checks;
+
+  // Shift: the bench drives the scan inputs and keeps, for every test-clock edge, the bits
+  // driven before it and the pins just after it
+  bit scan_drive;
+  bit shift_in_data0[$];
+  bit shift_in_data6[$];
+  bit shift_ring_din[$];
+  bit shift_in_ready[$];
+  bit shift_ring_dout[$];
+  int shift_chains;
 
   // Tiles since the last reset
   class tile_record_c;
@@ -219,6 +240,7 @@ module kilim_tb;
       core_cycle++;
       if (in_on_core) on_in_edge();
       on_core_edge();
+      core_rise_time = $realtime;
       core_clk = 1;
       #1.0;
       if (out_clk !== 1'b1 && reset_seen) fail("out_clk does not follow core_clk");
@@ -240,6 +262,7 @@ module kilim_tb;
         #(random.range(1, 900) / 100.0);
       end
       if (!in_on_core) on_in_edge();
+      in_rise_time = $realtime;
       in_clk = 1;
       launch = random.range(50, 400) / 100.0;
       #(launch);
@@ -298,6 +321,7 @@ module kilim_tb;
   endfunction
 
   function automatic void drive_input();
+    if (scan_drive) return;
     if (in_valid && !in_transferred) return;
     if (in_stop_percent > 0 && !in_quiet && random.chance(in_stop_percent)) in_quiet = 1;
     if (in_quiet && in_idle_edges >= 4) begin
@@ -628,6 +652,40 @@ module kilim_tb;
     rst_n = 1;
   endtask
 
+  function automatic bit edge_close(realtime since_edge, realtime to_edge);
+    return since_edge < EDGE_GUARD || (to_edge >= 0 && to_edge < EDGE_GUARD);
+  endfunction
+
+  function automatic bit near_rising_edge();
+    realtime now;
+    now = $realtime;
+    if (core_run && edge_close(now - core_rise_time, core_rise_time + core_period - now)) return 1;
+    if (in_run && !in_on_core && edge_close(now - in_rise_time, in_rise_time + in_period - now)) return 1;
+    return 0;
+  endfunction
+
+  // Where a check counts clock edges after reset, rst_n rises clear of every rising edge.
+  // Released on an edge, a zero-delay netlist and the RTL may order the two differently.
+  task automatic release_reset();
+    while (near_rising_edge()) #0.1;
+    rst_n = 1;
+  endtask
+
+  // In test mode rst_n reaches every flop directly, so it moves only while the test clock is
+  // stopped low. The first edge after the restart then clocks shift group 0.
+  task automatic test_reset();
+    @(negedge core_clk);
+    core_run = 0;
+    #(core_period / 4.0);
+    assert_reset();
+    #1.0;
+    if (in_ready !== 1'b0 || out_valid !== 1'b0) fail("test mode: in_ready or out_valid is 1 just after rst_n fell");
+    #(RESET_MINIMUM);
+    rst_n = 1;
+    #(core_period / 4.0);
+    core_run = 1;
+  endtask
+
   // Register ring
 
   // One access: 16 bits shifted in (bit 0 first) and a latch edge. The word read is the
@@ -801,7 +859,7 @@ module kilim_tb;
       #(RING_PERIOD / 2.0);
       ring_clk = 0;
     end
-    rst_n = 1;
+    release_reset();
     #(random.range(30, 80));
   endtask
 
@@ -1456,41 +1514,117 @@ module kilim_tb;
     ring_busy = 0;
   endtask
 
-  // Shift with ring_latch at 0: the ring belongs to group 3, so it moves one bit on one
-  // test-clock edge in four, and a bit comes out 16 of those edges after it went in.
-  task automatic shift_ring_check(int cycles);
-    bit sent[$];
-    bit seen[$];
-    int phase;
-    int changes;
-    int shifts;
-    bit previous;
+  function automatic void drive_scan_inputs();
+    in_valid = 0;
+    in_data = {8'h00, 8'(random.next())};
+    ring_din = 1'(random.next());
     ring_latch = 0;
-    phase = -1;
-    changes = 0;
-    previous = ring_dout;
+  endfunction
+
+  // Shift with the bench as the tester: random bits on the scan inputs and on ring_din
+  task automatic shift_cycles(int cycles);
+    shift_in_data0.delete();
+    shift_in_data6.delete();
+    shift_ring_din.delete();
+    shift_in_ready.delete();
+    shift_ring_dout.delete();
+    scan_drive = 1;
+    drive_scan_inputs();
     for (int i = 0; i < cycles; i++) begin
-      sent.push_back(ring_din);
+      shift_in_data0.push_back(in_data[0]);
+      shift_in_data6.push_back(in_data[6]);
+      shift_ring_din.push_back(ring_din);
       @(posedge core_clk);
       #2.0;
-      seen.push_back(ring_dout);
-      ring_din = 1'(random.next());
-      if (ring_dout !== previous) begin
-        changes++;
-        if (phase < 0) phase = i % 4;
-        else if (i % 4 != phase) fail($sformatf("shift: ring_dout changed at test-clock edges %0d and %0d apart", i, phase));
-      end
-      previous = ring_dout;
-    end
-    if (changes < cycles / 32) fail($sformatf("shift: ring_dout changed %0d times in %0d cycles", changes, cycles));
-    if (phase < 0) return;
-    shifts = 0;
-    for (int i = phase; i < cycles; i += 4) begin
-      if (shifts >= 16 && seen[i] !== sent[i - 60])
-        fail($sformatf("shift: ring bit out at edge %0d differs from the bit in 16 group edges before", i));
-      shifts++;
+      shift_in_ready.push_back(in_ready);
+      shift_ring_dout.push_back(ring_dout);
+      drive_scan_inputs();
     end
   endtask
+
+  // A pin on one shift group moves on one test-clock edge in four. expected is the phase
+  // that the stagger order gives, or -1 where the counter's phase is not known.
+  function automatic int shift_phase(string pin, bit values[$], bit start, int expected);
+    int phase;
+    bit previous;
+    phase = expected;
+    previous = start;
+    foreach (values[i]) begin
+      if (values[i] != previous) begin
+        if (phase < 0) phase = i % 4;
+        if (i % 4 != phase) begin
+          fail($sformatf("shift: %s changed at test-clock edge %0d, off its group's edges (%0d mod 4)", pin, i, phase));
+          return phase;
+        end
+      end
+      previous = values[i];
+    end
+    return phase;
+  endfunction
+
+  function automatic int shift_changes(bit values[$], bit start);
+    int changes;
+    bit previous;
+    changes = 0;
+    previous = start;
+    foreach (values[i]) begin
+      if (values[i] != previous) changes++;
+      previous = values[i];
+    end
+    return changes;
+  endfunction
+
+  // Whether the pin, on its group's edges, repeats the input taken lag group edges before
+  function automatic bit lag_fits(bit pin[$], bit source[$], int phase, int lag);
+    for (int i = phase + 4 * lag; i < pin.size(); i += 4) begin
+      if (pin[i] != source[i - 4 * lag]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // The smallest lag up to last at which the pin repeats the input, or -1
+  function automatic int find_lag(bit pin[$], bit source[$], int phase, int last);
+    for (int lag = 0; lag <= last; lag++) begin
+      if (lag_fits(pin, source, phase, lag)) return lag;
+    end
+    return -1;
+  endfunction
+
+  // A netlist either has its scan chains or not, so every pin must agree
+  function automatic void note_chains(string pin, bit stitched);
+    if (shift_chains < 0) shift_chains = stitched;
+    else if (shift_chains != int'(stitched))
+      fail($sformatf("shift: %s shifts %s scan chains, unlike the pins before", pin, stitched ? "on" : "without"));
+  endfunction
+
+  // ring_dout in shift with ring_latch at 0. Without scan chains the ring register shifts as in
+  // func on group 3's edges, so a bit of ring_din comes out 16 of those edges later. With the
+  // chains stitched its flops take their scan inputs instead, and ring_dout repeats in_data[6]
+  // from a fixed cell among the ring_clk flops at the head of chain 6.
+  function automatic int check_ring_shift(bit start, int expected);
+    int phase;
+    int changes;
+    int position;
+    bit functional;
+    int cycles;
+    cycles = shift_ring_dout.size();
+    phase = shift_phase("ring_dout", shift_ring_dout, start, expected);
+    changes = shift_changes(shift_ring_dout, start);
+    if (changes < cycles / 32) fail($sformatf("shift: ring_dout changed %0d times in %0d cycles", changes, cycles));
+    if (phase < 0) return phase;
+    functional = lag_fits(shift_ring_dout, shift_ring_din, phase, RING_BITS - 1);
+    position = find_lag(shift_ring_dout, shift_in_data6, phase, RING_DOMAIN_FLOPS - 1);
+    if (functional) begin
+      $display("  shift: ring_dout repeats ring_din 16 group edges later, as without scan chains");
+      note_chains("ring_dout", 0);
+    end else if (position >= 0) begin
+      $display("  shift: ring_dout repeats in_data[6] from cell %0d of chain 6", position);
+      note_chains("ring_dout", 1);
+    end else begin
+      fail("shift: ring_dout follows neither ring_din through the ring register nor in_data[6] through chain 6");
+    end
+    return phase;
+  endfunction
 
   // Capture: the chip runs as one synchronous design on the 50 MHz test clock. in_clk
   // toggles at its own period and ring_clk stays at 0, so traffic only moves if both domains
@@ -1550,11 +1684,7 @@ module kilim_tb;
 
     to_capture();
     wait_cycles(4);
-    assert_reset();
-    #1.0;
-    if (in_ready !== 1'b0 || out_valid !== 1'b0) fail("capture: in_ready or out_valid is 1 just after rst_n fell");
-    #(RESET_MINIMUM);
-    rst_n = 1;
+    test_reset();
     wait_cycles(10);
     capture_edge = in_ready_edge;
     $display("  capture: in_ready first seen 1 before test-clock edge %0d after reset", in_ready_edge);
@@ -1574,24 +1704,47 @@ module kilim_tb;
     capture_checks = 0;
     @(negedge core_clk);
     scan_en = 1;
-    shift_ring_check(400);
+    shift_chains = -1;
+    begin
+      bit ring_start;
+      bit ready_start;
+      int ring_phase;
+      int ready_phase;
+      ring_start = ring_dout;
+      ready_start = in_ready;
+      shift_cycles(4 * (RING_DOMAIN_FLOPS + SHIFT_COMPARED));
+      ring_phase = check_ring_shift(ring_start, -1);
+      ready_phase = shift_phase("in_ready", shift_in_ready, ready_start, -1);
+      if (ring_phase >= 0 && ready_phase >= 0 && ready_phase != (ring_phase + 1) % 4)
+        fail($sformatf("shift: in_ready moves on edges %0d mod 4 and ring_dout on %0d mod 4, not group 0 after group 3",
+                       ready_phase, ring_phase));
+    end
 
-    // a reset in shift: the in_clk domain is clocked on one edge in four, so in_ready takes
-    // at least four times as many test-clock edges to rise as in capture
-    assert_reset();
-    #(RESET_MINIMUM);
-    rst_n = 1;
-    wait_cycles(4 * capture_edge + 8);
-    $display("  shift: in_ready first seen 1 before test-clock edge %0d after reset", in_ready_edge);
-    if (in_ready_edge < 0 || in_ready_edge < 4 * (capture_edge - 2) + 2)
-      fail($sformatf("shift: in_ready rose before test-clock edge %0d, %0d in capture", in_ready_edge, capture_edge));
+    // a reset in shift, so group 0 takes the first edge. Without scan chains the in_clk domain
+    // runs as in func on one edge in four, so in_ready takes at least four times as many
+    // test-clock edges to rise as in capture. With the chains stitched in_ready is a cell
+    // among the in_clk flops at the head of chain 0 and repeats in_data[0].
+    test_reset();
+    if (in_ready !== 1'b0 || ring_dout !== 1'b0) fail("shift: in_ready or ring_dout is 1 after a reset");
+    shift_cycles(4 * (IN_DOMAIN_FLOPS + SHIFT_COMPARED));
+    void'(shift_phase("in_ready", shift_in_ready, 0, 0));
+    void'(check_ring_shift(0, 3));
+    if (shift_chains == 1) begin
+      int position;
+      position = find_lag(shift_in_ready, shift_in_data0, 0, IN_DOMAIN_FLOPS - 1);
+      if (position < 0) fail("shift: in_ready does not follow in_data[0] through chain 0");
+      else $display("  shift: in_ready repeats in_data[0] from cell %0d of chain 0", position);
+    end else begin
+      $display("  shift: in_ready first seen 1 before test-clock edge %0d after reset", in_ready_edge);
+      if (in_ready_edge < 0 || in_ready_edge < 4 * (capture_edge - 2) + 2)
+        fail($sformatf("shift: in_ready rose before test-clock edge %0d, %0d in capture", in_ready_edge, capture_edge));
+    end
     @(negedge core_clk);
     scan_en = 0;
+    scan_drive = 0;
     ring_din = 0;
     wait_cycles(2);
-    assert_reset();
-    #(RESET_MINIMUM);
-    rst_n = 1;
+    test_reset();
     capture_checks = 1;
     wait_cycles(4);
     capture_tiles(3, 1);
@@ -1639,6 +1792,10 @@ module kilim_tb;
     in_on_core = 0;
     in_ready_edge = -1;
     capture_checks = 0;
+    core_rise_time = -1000.0;
+    in_rise_time = -1000.0;
+    scan_drive = 0;
+    shift_chains = -1;
     watchdog_ns = 0;
     rst_n = 1;
     test_mode = 0;

@@ -196,7 +196,7 @@ Top level and resets
 and no other logic. Pad instances are named after their pin (``u_pad_in_data_0``,
 ``u_pad_out_valid``) or their supply and edge (``u_pad_vdd_west``, ``u_pad_iovss_south_2``),
 and the 14 supply pads are kept. ``out_clk`` is driven by the output of the ``core_clk`` input
-pad, so it leaves from ahead of the core tree. The only parameter is ``COMPARE_LANES`` (8),
+pad, so it leaves from ahead of the core tree. The only parameter is ``COMPARE_LANES`` (6),
 which goes to the compressor.
 
 Each synchronizer is a ``reset_sync``: two flops released on the domain's clock, with a kept

@@ -159,7 +159,11 @@ capture      func reset, then capture: 50 MHz test     ``in_ready`` rises two te
              the test clock, tiles held at the output  later in shift; the settings apply; the
              with ``out_ready`` 0, then read in func;  output holds; the tiles are exact; in
              a shift burst in mid-tile with random     shift ``ring_dout`` moves on one edge in
-             ``ring_din`` and a reset in shift         four, 16 of those edges behind ``ring_din``
+             ``ring_din`` and ``in_data[7:0]``, and a  four and ``in_ready`` one group later;
+             reset in shift; every test-mode reset is  ``ring_dout`` follows ``ring_din`` 16 of
+             made with the test clock stopped low      those edges later, or, on a netlist with
+                                                       chains, ``in_data[6]`` through chain 6
+                                                       (and ``in_ready`` ``in_data[0]``)
 ============ ========================================= =========================================== ============
 
 The status sequence (a daisy chain through 32 ring edges, tiles with reads between them, and a
