@@ -350,6 +350,14 @@ and the worst setup path is no longer at the window banks. What is left:
   all in the rotator's arrays, its output data, a decoder issue register and 24 history
   inputs; equivalence between the final and the synthesized netlist passes.
 
+The run's verdict was SIGNOFF FAIL: gatesim, rtl, drc (Metal2 density 24.37% in the window at
+(400, 400), from the intermediate fill), slack, clocks and electrical failed, mutants and
+routing stayed open, and LVS, IR drop (VDD 0.55%, VSS 0.48%; shift workload 0.10% and 0.09%),
+power (137 mW; shift workload 29.2 mW), crossings and the rest passed. ``runs/signoff.csv``
+holds its main figures, written by ``signoff run --record``. A later run of lock, design,
+bench, gatesim and mutants on the same netlists with the bench of 2b1b25a passed all 24
+gatesim runs; the committed fill passed the kit's density deck on this DEF, run alone.
+
 Own checks: reset simulation, hold buffers (0.19%), flops per shift edge (25.0%), chains
 (861 and 7 x 860), keep-out and TM2.bR on the filled GDS, pin sides and utilization passed;
 insertion delay failed at 3.636 ns (the lagged registers; the rest of the tree reaches 2.889 ns).

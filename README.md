@@ -21,7 +21,7 @@ own.
 | noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r08, f7fef92 |
 | white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r08 |
 | testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r08 |
-| gate-level bench | every run on both netlists | synthesized netlist 12 of 12; final netlist 11 of 12 (the capture run fails, see `signoff/pending`) | r08 |
+| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 (12 runs on each netlist) with the bench of 2b1b25a; the earlier bench failed the capture run on the final netlist | r08 netlists |
 | mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, listed); control 17 of 20 (85%) | r08 |
 | instances | about 31,000 (ceiling 62,000) | 47,659 synthesized, 34,872 without synthesis buffers; 50,144 placed | r08 |
 | die and core | square core, pad-bound | die 2,530 x 2,530 um (6.40 mm2), core 1,819.7 x 1,818.2 um (3.31 mm2) | r08 |
@@ -36,11 +36,11 @@ own.
 | scan chains | eight, lengths within 2% | 861 and 7 x 860 flops, 0.12% apart, 2 lockup latches | r08, own check |
 | global route overflow | none | 0 | r08 |
 | router and antenna violations | none | 0 and 0 | r08 |
-| DRC | clean | DRC_RESULT | r08 |
-| LVS | clean | LVS_RESULT | r08 |
-| IR drop, func workload | at most 1.6% | IR_FUNC | r08 |
-| IR drop, shift workload | at most 1.6% | IR_SHIFT | r08 |
-| power, func workload | reported | POWER_FUNC | r08 |
+| DRC | clean | one marker: Metal2 density 24.37% in the 800 um window at (400, 400) beside the keep-out, against 25% (GDS streamed with an intermediate fill); the committed fill gives 0 density markers on the same DEF in the kit's density deck run alone; pad-to-bond-pad markers inside the kit's cells are not counted | r08 |
+| LVS | clean | clean (memories and pads as black boxes) | r08 |
+| IR drop, func workload | at most 1.6% | VDD 0.55%, VSS 0.48% (fed at the supply pads) | r08 |
+| IR drop, shift workload | at most 1.6% | VDD 0.10%, VSS 0.09% | r08 |
+| power | reported | func workload 137 mW (57 mW of it in the output pads in r07), shift workload 29.2 mW | r08 |
 
 The design is not signed off. The items that fail stand in `signoff/pending` with their
 figures and causes.
@@ -59,7 +59,21 @@ to the filled GDS with its seal ring: floorplan with the pad ring and the proces
 keep-out, scan replacement, power grid, placement, the DFT stage (four shift groups, eight
 chains), clock trees, repair, routing, ECO, fill and hand-off views.
 
-OPEN_LIST
+Open (each stands in `signoff/pending` with its figure):
+- out_ready's setup at the slow corner, -0.318 ns on 19 endpoints. The output link's registers
+  are already clocked past the 3.5 ns insertion limit (3.636 ns late-derated, the own
+  insertion check's miss) for it; the load-select logic behind the pad needs to be shallower.
+- slew at 23 memory input pins at the slow corner (worst 1.94 ns against 0.595 ns), and at two
+  clock pins at the typical corner (160 ps against 150 ps).
+- the `rtl` check: 1,278 registers of the final netlist differ in next state from the RTL,
+  all in the rotator's arrays and output data, one decoder issue register and 24 history
+  inputs, while equivalence with the synthesized netlist and the bench on both netlists pass.
+- Metal2 density beside the keep-out in r08's GDS (24.37% against 25%), fixed in the fill but
+  not yet read by a sign-off run.
+- mutants 24 of 30 (80% against 85%); no survivor changes a pin that the specification
+  defines.
+- the chip's pins on TopMetal2 bond pads, which the routing check counts as routing above
+  Metal5 (a `tool:` row).
 
 ## Tools
 
