@@ -47,10 +47,12 @@ net ahead of the core tree and ``out_ready`` arrives 4.5 ns after it, so with th
 at the tree's mean of about 3.1 ns the pad register's load select would miss setup by about
 0.6 ns. The clock tree stage takes them off their leaves in clusters of up to eight, feeds
 each cluster from an earlier net of its group's tree over a buffer, delay cells and a second
-buffer, and adds delay cells until each cluster's mean arrives at 3.4 ns, which keeps the
-latest of them under the 3.5 ns insertion limit. Their ``out_data`` budget has about 2 ns to
-spare, and the paths from them back into the compressor more. Sign-off lists them as registers
-clocked apart for pin timing.
+buffer, and adds delay cells until each cluster's mean arrives at 3.85 ns on placement
+parasitics. After routing that gave 3.636 ns at most (late-derated), over the 3.5 ns insertion
+limit, and out_ready still missed setup by 0.318 ns (r08), so the two targets need a shallower
+load select in the output link. Their ``out_data`` budget has about 2 ns to spare, and the
+paths from them back into the compressor more. Sign-off lists them as registers clocked apart
+for pin timing.
 
 in_clk domain and test clocks
 -----------------------------

@@ -82,7 +82,7 @@ head table     ``u_compressor.u_insert.u_head``         R0     40 um off the eas
                                                                under the chain table
 window bank 1  ``u_compressor.u_window1``               MX     south-east corner, 40 um off the
                                                                east edge
-window bank 0  ``u_compressor.u_window0``               MX     40 um off the east edge, 60 um
+window bank 0  ``u_compressor.u_window0``               MX     40 um off the east edge, 150 um
                                                                above bank 1
 tile banks 0,1 ``u_rotator.g_bank[0]``, ``[1]``         MX     centre, upper row, 120 um apart
 tile banks 2,3 ``u_rotator.g_bank[2]``, ``[3]``         R0     centre, lower row, back to back
@@ -94,6 +94,11 @@ of four banks is a wall to vertical routing almost 900 um wide. Nets from the up
 the logic south of the island go round its ends or through the channel between its two
 columns, which is 120 um wide for that reason. With 40 um there, the global route overflowed
 at the channel's mouths and along the island's ends.
+
+Window bank 1's pins face window bank 0's back, and its output pins drive 64 fF at most, so
+the registers on its inputs and outputs must sit between the two banks. The channel there is
+150 um: with 60 um the placer put them beyond bank 0 and the nets round it broke the slew and
+capacitance limits (r07).
 
 The output link's pads fill the east edge from the window banks to the chain table. The four
 east macros therefore stand 40 um (one macro gap) off the core's east edge, and the 30 um of
