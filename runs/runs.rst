@@ -295,7 +295,7 @@ Diagnosis and fixes for r08:
 - routing top_layer: the 50 nets are the chip's signal pins, whose bond pads are TopMetal2 in
   the kit's pad cells; no signal wire lies above Metal5 (own floorplan check). Listed in
   ``signoff/pending``.
-- gatesim and rtl: diagnosed separately (see the closing lines of r08).
+- gatesim and rtl: diagnosed after r08 (see there).
 
 Own checks on this layout (``scripts/own_checks.sh``): reset simulation, insertion delay
 (3.059 ns at most, slow corner with the SDC's derates), hold buffers (0.13% of cell area),
@@ -357,6 +357,17 @@ power (137 mW; shift workload 29.2 mW), crossings and the rest passed. ``runs/si
 holds its main figures, written by ``signoff run --record``. A later run of lock, design,
 bench, gatesim and mutants on the same netlists with the bench of 2b1b25a passed all 24
 gatesim runs; the committed fill passed the kit's density deck on this DEF, run alone.
+
+The rtl check paired registers by instance name, and synthesis had renamed two groups. Yosys
+infers each transpose array as a memory, merges its 32 row ports and widens it to eight words
+of 128 bits, so the netlist's flop ``matrix[w][c]`` holds the RTL's row 4w + c/32, column
+c mod 32 (every one of the 4,096 flops' inputs traced to its left and upper neighbours under
+that mapping). Yosys also recodes the decoder's ``chunk_kind`` one-hot, and its bit 1 keeps
+the RTL's name with another meaning; every other decoder difference and the 24 history inputs
+followed from that register. Two ``[[retimed]]`` entries in ``signoff/kilim.toml`` name them;
+with them the check passed on r07's netlists (6,839 of 6,840 registers proved, the last on
+random runs, all 2,044 memory inputs), with equiv still passing, and ``signoff run
+--only lock,rtl,equiv`` on r08's netlists then passed rtl (7 of 7 items) and equiv (6 of 6).
 
 Own checks: reset simulation, hold buffers (0.19%), flops per shift edge (25.0%), chains
 (861 and 7 x 860), keep-out and TM2.bR on the filled GDS, pin sides and utilization passed;

@@ -179,6 +179,15 @@ ports = ["in_data[0]", "in_data[1]", "in_data[2]", "in_data[3]", "in_data[4]", "
 stage = "layout"
 reason = "the DFT stage swaps flops for scan flops and stitches the chains after global placement"
 
+# Registers that synthesis renames
+[[retimed]]
+registers = ["u_rotator.g_array*.u_array.matrix"]
+reason = "Yosys merges the 32 row ports of each transpose array and widens it to eight words of 128 bits, so the netlist's flop matrix[w][c] holds the RTL's row 4w + c/32, column c mod 32, and pairing by instance name takes the wrong row"
+
+[[retimed]]
+registers = ["u_decoder.u_issue.chunk_kind"]
+reason = "Yosys recodes the chunk kind one-hot and drops the literal state's bit, so the netlist's bits 1 and 2 are the window and history states, and bit 1 keeps the RTL's name with another meaning"
+
 # Power comes from the bench's run named workload, in the first mode (func),
 # which is signoff's default. signoff/kilim-shift.toml includes this file and
 # sets the shift workload instead, so [power] stays unset here.

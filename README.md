@@ -65,9 +65,6 @@ Open (each stands in `signoff/pending` with its figure):
   insertion check's miss) for it; the load-select logic behind the pad needs to be shallower.
 - slew at 23 memory input pins at the slow corner (worst 1.94 ns against 0.595 ns), and at two
   clock pins at the typical corner (160 ps against 150 ps).
-- the `rtl` check: 1,278 registers of the final netlist differ in next state from the RTL,
-  all in the rotator's arrays and output data, one decoder issue register and 24 history
-  inputs, while equivalence with the synthesized netlist and the bench on both netlists pass.
 - Metal2 density beside the keep-out in r08's GDS (24.37% against 25%), fixed in the fill but
   not yet read by a sign-off run.
 - mutants 24 of 30 (80% against 85%); no survivor changes a pin that the specification
