@@ -8,7 +8,7 @@ the compressor codes the rotated tile again for the output link. A daisy-chained
 sets rotation and chain depth and reads status. The chip has nine SRAMs, 64 pads and four
 staggered scan shift groups.
 
-![Routed and filled layout, run r07](runs/pictures/r07_final.png)
+![Routed layout with its fill cells, run r08](runs/pictures/r08_final.png)
 
 ## Targets and results
 
