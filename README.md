@@ -22,8 +22,9 @@ own.
 | white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r08 |
 | testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r08 |
 | gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 (12 runs on each netlist) with the bench of 2b1b25a; the earlier bench failed the capture run on the final netlist | r08 netlists |
+| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 (with the two registers that synthesis renames named in `signoff/kilim.toml`) | r08 netlists, cf989b6 |
 | mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, listed); control 17 of 20 (85%) | r08 |
-| instances | about 31,000 (ceiling 62,000) | 47,659 synthesized, 34,872 without synthesis buffers; 50,144 placed | r08 |
+| instances | about 31,000 (ceiling 62,000) | 47,659 synthesized, 34,872 without synthesis buffers; 50,157 placed | r08 |
 | die and core | square core, pad-bound | die 2,530 x 2,530 um (6.40 mm2), core 1,819.7 x 1,818.2 um (3.31 mm2) | r08 |
 | starting utilization | about 50% | 45.2% (cells and memories) | r08 |
 | func setup, slow | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS -0.318 ns, TNS -3.56 ns (19 endpoints, all out_ready into the output link) | r08 |
