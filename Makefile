@@ -49,7 +49,7 @@ define stage
 	fi
 endef
 
-.PHONY: all test synth floorplan scan pdn place global-place dft detail-place placed-timing placed-modes picture cts repair global-route detail-route eco finish views signoff own-checks checks-negative \
+.PHONY: all test synth floorplan scan pdn place global-place dft detail-place placed-timing placed-modes picture cts repair global-route detail-route eco finish views pinout readback ir-report signoff own-checks checks-negative \
   check check-negative scan-negative scan-check early clean
 
 all: placed-timing picture check scan-check
@@ -179,25 +179,54 @@ detail-route: global-route
 	  $(BUILD)/8_2_route.odb,ROUTE_STEP=detail $(STAGE_ENV) $(OPENROAD) flow/route.tcl)
 
 # Parasitics of the routed wires, each corner in a session of its own, then
-# setup repair at the slow corner and hold repair at the fast one
+# setup repair at the slow corner and hold repair at the fast one, in rounds
+# judged on parasitics extracted again after each reroute
 eco: detail-route
-	$(call stage,eco,$(BUILD)/8_2_route.odb $(BACKEND) flow/eco.tcl flow/finish.tcl,\
+	$(call stage,eco,$(BUILD)/8_2_route.odb $(BACKEND) flow/eco.sh flow/eco.tcl flow/finish.tcl,\
 	  $(BUILD)/9_eco.odb,\
-	  VIEW_CORNER=slow VIEW_INPUT=8_2_route.odb $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl && \
-	  VIEW_CORNER=fast VIEW_INPUT=8_2_route.odb $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl && \
-	  ECO_STEP=setup $(STAGE_ENV) $(OPENROAD) flow/eco.tcl && \
-	  ECO_STEP=hold $(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
+	  $(STAGE_ENV) FUNC_SDC_FILE=$(abspath constraints/kilim_func.sdc) bash flow/eco.sh)
 
 finish: eco
 	$(call stage,finish,$(BUILD)/9_eco.odb $(BACKEND) flow/finish.tcl flow/gds.py,\
 	  $(BUILD)/final.gds,$(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl)
 
 # Parasitics and a timing model for each corner, each in a session of its
-# own, so that the fast view keeps the fast corner's delays
+# own, so that the fast view keeps the fast corner's delays; then the
+# netlists, the SDC of each mode and the tester's chain definition
+VIEW_CORNERS := slow typ fast
+
 views: finish
-	$(call stage,views,$(BUILD)/final.odb $(BACKEND) flow/finish.tcl,\
-	  $(BUILD)/kilim_fast.lib,VIEW_CORNER=slow $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl && \
-	  VIEW_CORNER=fast $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl)
+	$(call stage,views,$(BUILD)/final.odb $(BACKEND) constraints/kilim_shift.sdc constraints/kilim_capture.sdc \
+	  flow/finish.tcl flow/handoff.tcl scripts/scan_definition.py scripts/scan_netlist.py,\
+	  $(BUILD)/kilim_chains.txt,VIEW_CORNER=slow $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl && \
+	  VIEW_CORNER=fast $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/finish.tcl && \
+	  VIEW_CORNER=typ $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/handoff.tcl && \
+	  $(STAGE_ENV) $(FUNC_SDC) $(OPENROAD) flow/handoff.tcl && \
+	  for mode in $(MODES); do \
+	    VIEW_MODE=$$mode $(STAGE_ENV) SDC_FILE=$(abspath constraints)/kilim_$$mode.sdc $(OPENROAD) flow/handoff.tcl || exit 1; \
+	  done && \
+	  python3 scripts/scan_definition.py $(BUILD)/kilim.v -o $(BUILD)/kilim_chains.txt)
+
+# Each hand-off view read back by the tool that consumes it, one session a
+# corner and mode. A verdict is never cached.
+readback: views
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do for mode in $(MODES); do \
+	  log=$(BUILD)/logs/readback_$${corner}_$$mode.log; \
+	  BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    $(OPENROAD) flow/readback.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|READBACK) ' $$log || { tail -5 $$log; echo "READBACK FAIL $$corner/$$mode: no summary"; status=1; }; \
+	done; done; \
+	python3 scripts/readback_gds.py $(BUILD)/final.gds --lef $(BUILD)/kilim.lef || status=1; \
+	exit $$status
+
+# IR reports of both workloads from the sign-off output, with a drop map each
+ir-report:
+	python3 scripts/ir_report.py $(SIGNOFF_BUILD)/kilim $(SIGNOFF_BUILD)/kilim-shift --out $(SIGNOFF_BUILD)/ir_report
+
+# Pad table for package and board design, from the final database
+pinout: finish
+	python3 scripts/pinout_table.py $(BUILD)/final.odb -o $(BUILD)/kilim_pinout.txt
 
 # The project's own sign-off checks on the final views
 own-checks: views
@@ -210,9 +239,11 @@ checks-negative: place
 # Every level from a clean checkout to GDS, then the sign-off command in
 # full, the shift workload's power and IR drop, and the own checks. Each
 # runs to its end, and any failure fails the target.
-signoff: views scan-check checks-negative
+signoff: views pinout readback scan-check checks-negative
 	status=0; \
 	signoff run signoff/kilim.toml -j $(THREADS) || status=1; \
 	signoff run signoff/kilim-shift.toml --only lock,power,ir -j $(THREADS) --out $(SIGNOFF_BUILD)/kilim-shift || status=1; \
+	python3 scripts/ir_report.py $(SIGNOFF_BUILD)/kilim $(SIGNOFF_BUILD)/kilim-shift \
+	  --out $(SIGNOFF_BUILD)/ir_report || status=1; \
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
 	exit $$status

@@ -140,3 +140,15 @@ check is still missing, the row says so.
        overflowed by 992 around it.
      - 120 um between the bank columns.
      - Global route overflow in every flow run (0 since).
+   * - DR-18
+     - serious
+     - After DR-16, sign-off still missed func setup at the slow corner by 0.318 ns on 19
+       endpoints from ``out_ready`` (r08). The load select behind the pad took 1.73 ns, of which a
+       three-input gate driving five loads took 0.48 ns, and the lagged registers were already
+       past the insertion limit at 3.64 ns.
+     - Post-freeze RTL change in ``out_link``: each register that ``out_ready`` controls takes
+       its next value through one kept multiplexer whose inputs are computed from registered
+       state, the registers sit beside the ``out_ready`` pad, and the lag comes down under the
+       insertion limit. The protocol at the pins is unchanged.
+     - Unit test ``run_out_link.sh`` and the bench on RTL (signoff bench 17 of 17), func setup
+       at the slow corner and the insertion delay check in the next sign-off run.

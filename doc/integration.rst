@@ -2,36 +2,266 @@
 Integration notes
 =================
 
-kilim-HRE is the whole chip, so integration means the board and the tester. This note gathers
-what the board designer and the test engineer need beyond the interface document.
+kilim-HRE is a whole chip, so integration means the board, the tester and, once, the merge of
+the process monitor into its keep-out square. The pins and their protocols are specified in the
+interface document, and this note adds what the board designer, the test engineer and the
+layout integrator need on top. Figures from a layout name the run that made them. They come from
+run r08 and its sign-off run, and they will change with the next run.
 
-Board
-=====
-
-The pinout is carried over from the previous part. Every output drives 10 pF through
-``sg13g2_IOPadOut30mA``. The input link's controller forwards ``in_clk`` with its data and
-must give four more ``in_clk`` edges after its last word before it stops the clock. The print
-engine samples ``out_data`` and ``out_valid`` on ``out_clk`` and answers with ``out_ready`` on
-the same clock. The status pins are levels that change on ``core_clk``, so the board samples
-them through its own synchronizers. ``rst_n`` must stay low for at least 30 ns, and the first
-``ring_clk`` edge may follow its release by 20 ns.
-
-Tester
+Clocks
 ======
 
-Scan runs with ``test_mode`` at 1 and a 50 MHz clock on ``core_clk``. With ``scan_en`` at 1 the
-chains shift, one shift group on each test-clock cycle in the order 0 to 3, so a chain moves
-one bit every four cycles. With ``scan_en`` at 0 all groups capture on every cycle. Chain k
-enters at ``in_data[k]`` and leaves at ``out_data[k]``. ``make scan-check`` writes the chain
-and group definition for the tester (``build/kilim/scan/chains.txt``) from the netlist of the
-placed database; it is generated, and the script that writes it says so in its header.
-``rst_n`` must be moved only while the test clock is stopped, because in test mode it resets
-every flop directly.
+=========== ============== ========= ==============================================================
+clock       source         frequency notes
+=========== ============== ========= ==============================================================
+core_clk    pad, board     100 MHz   the core and output link; 50 MHz test clock in test mode
+in_clk      pad, from the  100 MHz   forwarded with the input link's data, asynchronous to core_clk;
+            controller               may stop between words
+ring_clk    pad, from the  10 MHz    runs only during ring accesses, asynchronous to core_clk
+            controller
+out_clk     pad, to the    core_clk  ``core_clk`` forwarded from the root of the core clock tree
+            print engine
+=========== ============== ========= ==============================================================
+
+``out_clk`` leaves its pad about 5.2 ns after the ``core_clk`` edge at its pin at the slow corner
+(r08, 5.23 ns), and the print engine takes it as the output link's clock. The controller must
+give at least four more rising edges of ``in_clk`` after the last word before it stops the clock,
+so that the word reaches the core side of the input FIFO.
+
+Reset
+=====
+
+``rst_n`` is the only reset pin. It is asserted asynchronously, must be held low for at least
+30 ns, and no clock needs to run meanwhile. Each clock domain then leaves reset on its own clock
+through a two-stage synchronizer, as the interface document lists (Reset). The points that
+matter on the board are these:
+
+- ``in_ready`` stays at 0 until the third ``in_clk`` edge after the release.
+- The compressor clears its head table for 256 ``core_clk`` cycles before it takes the first tile.
+- The ring's shift register leaves reset directly with ``rst_n``, so the first ``ring_clk`` edge
+  may follow the release by 20 ns.
+- In test mode every reset bypasses its synchronizer, so the tester must move ``rst_n`` only while
+  the test clock is stopped.
+
+Register ring
+=============
+
+The ring is a 16-bit shift register on ``ring_clk`` that can be daisy-chained through
+``ring_dout`` and ``ring_din``. An access shifts 16 bits in, bit 0 first, with ``ring_latch`` at 0,
+then gives one edge with ``ring_latch`` at 1. At that edge the write fields (ROTATION, DEPTH,
+ERROR_CLEAR) become the new settings and the register is loaded with a status snapshot, which the
+next access shifts out. The snapshot lags by one access, so a controller that needs the current
+status makes two more accesses with the same settings and reads the second. A setting applies to
+every tile whose first token the decoder takes more than 6 ``core_clk`` cycles after the latch
+edge. The fields, the lag and the latch acceptance rule are given in the interface document
+(Register ring).
+
+Board timing
+============
+
+All signal pads are 3.3 V I/O cells of the kit (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut30mA``), and
+every output is timed into a 10 pF board load. The figures are at the pins and are the
+specification's. Sign-off times them at the slow, typical and fast corners.
+
+=========== ==================================== =========== =================================
+link        pins                                 reference   budget at the pins
+=========== ==================================== =========== =================================
+input       ``in_data[15:0]``, ``in_valid`` in   ``in_clk``  arrive 0 to 4.5 ns after the edge
+input       ``in_ready`` out                     ``in_clk``  valid 4.0 ns before the next edge
+output      ``out_data[15:0]``, ``out_valid``    ``out_clk`` valid 4.0 ns before the next edge
+            out
+output      ``out_ready`` in                     ``out_clk`` arrives 0 to 4.5 ns after the edge
+ring        ``ring_din``, ``ring_latch`` in      ``ring_clk`` arrive up to 40 ns after the edge
+ring        ``ring_dout`` out                    ``ring_clk`` valid 40 ns before the next edge
+status      ``status_*`` out                     none        levels on ``core_clk``; sample
+                                                             through the board's synchronizers
+scan        ``in_data[7:0]`` in, ``out_data[7:0]`` test clock  8 ns in and out
+            out
+=========== ==================================== =========== =================================
+
+Hold is 0 ns on every link (inputs may change at the clock edge). In r08, ``out_ready`` misses
+its setup at the slow corner by 0.318 ns (see Open items), and every other link meets its budget
+at all three corners.
+
+Power and supply
+================
+
+The core runs at 1.2 V and the I/O ring at 3.3 V. There are four core VDD and four core VSS pads,
+one pair on each edge, and three IOVDD and three IOVSS pads on the south edge. The interface
+document gives their places (Pinout).
+
+Sign-off simulates two workloads on the final netlist at the typical corner: the functional one
+streams random-noise tiles through all three engines, and the shift one shifts an alternating
+pattern through every chain at the 50 MHz test clock.
+
+=================== ================ ================ ====================================
+figure (r08)        func workload    shift workload   notes
+=================== ================ ================ ====================================
+total power         137.0 mW         29.2 mW          typical corner, no glitch power
+of which pads       57.5 mW          14.4 mW          the signal pads
+of which core       79.5 mW          14.8 mW          cells and memories, fed by VDD/VSS
+static drop, VDD    6.57 mV (0.55%)  1.24 mV (0.10%)  limit 1.6% (19.2 mV) at this power
+static drop, VSS    5.75 mV (0.48%)  1.07 mV (0.09%)  limit 1.6% (19.2 mV) at this power
+=================== ================ ================ ====================================
+
+The limit is the specification's 2% (24 mV) at 1.25 times each workload's power, which is 1.6%
+at the simulated power. Sign-off feeds each rail at its four bond pads on TopMetal2 and leaves the
+pads' own current out, so the board's supply network and the package are not counted. The worst
+node of both rails lies near the die centre, next to the rotator's tile banks (VDD at
+(1309.2, 1304.6) um in the functional workload). ``scripts/ir_report.py`` prints these figures
+and draws a drop map of each workload from the sign-off output.
+
+Test
+====
+
+================ =========== ========= ===============================================
+mode             test_mode   scan_en   clocks
+================ =========== ========= ===============================================
+func             0           x         core_clk 100 MHz, in_clk, ring_clk
+shift            1           1         50 MHz test clock on core_clk; one shift group a cycle
+capture          1           0         50 MHz test clock on core_clk; all groups clocked
+================ =========== ========= ===============================================
+
+The flops form eight scan chains in four shift groups, two chains a group. Chain k shifts in on
+``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 7). In shift, the groups are clocked on
+staggered test-clock cycles in the order 0, 1, 2, 3, so each chain moves one bit every four
+cycles and no edge clocks more than about 25% of the flops. With the test clock stopped low while
+``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r08 the chains hold
+861 and 7 x 860 flops, with a lockup latch on chains 0 and 6. The memories are disabled while
+``scan_en`` is 1, and every scan pin has 8 ns at the test clock.
+
+The chain and group definition for the tester is written by ``scripts/scan_definition.py`` from a
+netlist. ``make scan-check`` writes ``build/kilim/scan/chains.txt`` from the placed database. For
+the tester it is written from the hand-off netlist (``build/kilim/kilim.v``) so that it names the
+final cells. On r08's netlist the script traced all eight chains to their ports. The file gives
+the test clock, the pin values of each mode, each group's gate and shift cycle, and each chain's
+cells in order from its scan input. The scan document describes the format (Chain definition for
+the tester).
+
+Process monitor keep-out
+========================
+
+The ring-oscillator process monitor of the previous part goes into a square at the south-west
+corner of the core, a fifth of the core edge on a side. The square is stored in the database as
+the block's string property ``keep_out`` (x0 y0 x1 y1 in um, die coordinates), and the figures
+below are read from it. The die size may change in the next run, so they must be read again from
+the new database before the merge.
+
+================ ============================ ==========
+figure           value                        run
+================ ============================ ==========
+die              (0, 0) to (2530.00, 2530.00) r08
+core             (355.20, 355.32) to          r08
+                 (2174.88, 2173.50)
+keep-out square  (355.20, 355.32) to          r08
+                 (721.86, 721.98), 366.66 um
+                 on a side
+================ ============================ ==========
+
+To read the figures from a new database::
+
+    echo 'read_db build/kilim/final.odb
+    puts [[odb::dbStringProperty_find [ord::get_db_block] keep_out] getValue]' | openroad -no_init -exit
+
+Inside the square there are no cells, rows, signal wires or fill. The only shapes are the core
+grid's VDD and VSS straps: vertical TopMetal1 straps 4 um wide and horizontal TopMetal2 straps
+5 um wide, each a VDD and VSS pair every 75.6 um, joined by TopVia2 where they cross. Every
+layer up to Metal5 and TopVia1 is free, and so is TopMetal1 between the straps. The monitor's layout must
+keep the kit's spacing to the straps, and must meet the density rules on its own, because the
+square carries no fill (in r08 the Metal2 density window that overlaps the square was the one
+window under the minimum).
+
+The merge is done on the final GDS with KLayout. The monitor's cell is placed with its origin at
+the square's lower-left corner, and its supply connects to the TopMetal1 straps above it through
+TopVia1. In the example the monitor's cell is called ``process_monitor``:
+
+.. code-block:: python
+
+    import klayout.db as db
+
+    chip = db.Layout()
+    chip.read("build/kilim/final.gds")
+    chip.read("monitor.gds")
+    top = chip.cell("kilim")
+    monitor = chip.cell("process_monitor")
+    top.insert(db.DCellInstArray(monitor.cell_index(), db.DTrans(355.20, 355.32)))
+    chip.write("kilim_with_monitor.gds")
+
+The merged GDS needs DRC and LVS again, since the monitor is not in the netlist that LVS
+compares.
 
 Hand-off views
 ==============
 
-The GDS with its seal ring, the LEF abstract, Liberty views per corner, the netlist, SPEF per
-corner and the SDC per mode come from the back-end stages, which have not been run through to
-the end yet (see the README's list of open items). The SDC files in ``constraints/`` are the
-sign-off constraints by mode.
+``make views`` writes every view into ``build/kilim`` from the final database, and
+``make readback`` reads each one back with the tool that consumes it. The read-back runs
+one OpenROAD session per corner and mode, because a session with several corners gives every
+view the slow corner's delays, and it fails on any view that is missing, any warning while
+reading, or an unannotated net that is routed.
+
+============================ =============================== ==========================================
+view                         file in ``build/kilim``         read back by
+============================ =============================== ==========================================
+GDS with seal ring and fill  ``final.gds``                   KLayout: one top cell ``kilim``, size equal
+                                                             to the LEF, cells, layers
+abstract LEF                 ``kilim.lef``                   OpenROAD ``read_lef``: macro size, pins
+                                                             against the netlist's ports
+Liberty model, per corner    ``kilim_slow.lib``,             OpenROAD ``read_liberty``: cell, pins,
+                             ``kilim_typ.lib``,              timing arcs, no warnings
+                             ``kilim_fast.lib``
+netlist                      ``kilim.v``                     OpenROAD ``read_verilog``, ``link_design``:
+                                                             every cell has a Liberty model
+netlist with every cell      ``kilim_physical.v``            counted against ``kilim.v``
+SPEF, per corner             ``kilim_slow.spef``,            OpenROAD ``read_spef``,
+                             ``kilim_typ.spef``,             ``report_parasitic_annotation``
+                             ``kilim_fast.spef``
+SDC, per mode                ``kilim_func.sdc``,             OpenROAD ``read_sdc``, then the worst
+                             ``kilim_shift.sdc``,            setup and hold slack at the ports
+                             ``kilim_capture.sdc``
+chain definition             ``kilim_chains.txt``            written from ``kilim.v`` by the scan
+                                                             script, which traces every chain
+============================ =============================== ==========================================
+
+``kilim.v`` leaves out the physical-only cells, which have no logic function and no timing arc:
+core fill, I/O fillers, the corner cells and the bond pads. It keeps the antenna diodes, because
+they load their nets and the SPEF names their pins, and the supply pads, which carry the pinout's
+supply pins. ``kilim_physical.v`` has every cell with its supply pins connected, for LVS and for
+tools that check the supply network. The SDC of each mode is written from the final database
+with propagated clocks. The SPEF of each corner is extracted from the routed wires with the
+platform's rules, scaled by 11% up at the slow corner and down at the fast corner as sign-off's
+extraction is. The Liberty model has the chip's own clock latency in its arcs, so it takes no
+source latency.
+
+Two kinds of net are left without parasitics, and the read-back allows them: each port's net,
+which runs from the pad to its bond pad inside the two cells (50 nets), and a net whose driver has
+no load. On r08 the second kind is 107 unused memory outputs and one clock-tree leaf buffer
+whose net has no sink (``clkbuf_leaf_217_u_test_clock_ctrl_g_group1_u_gate_u_icg_buffer_net``).
+
+Open items
+==========
+
+The chip is not signed off. The items below stand in the project's pending list with their
+figures, all from r08:
+
+================================ ================================================================
+item                             state in r08
+================================ ================================================================
+``out_ready`` setup, slow corner -0.318 ns on 19 endpoints into the output link's registers;
+                                 the load-select logic behind the pad needs to be shallower
+insertion delay                  3.636 ns against 3.5 ns at the output link's 37 registers, which
+                                 are clocked late for ``out_ready``
+slew at memory inputs            23 pins over the limit at the slow corner (worst 1.94 ns against
+                                 0.595 ns), 12 at typical, 8 at fast, in every mode
+clock slew, typical corner       160.4 ps against 150 ps at 2 of 6,885 clock pins
+Metal2 density                   24.37% against 25% in the window beside the keep-out; the fill
+                                 has been changed but no sign-off run has read it yet
+mutants                          24 of 30 caught (80%) against 85%; no survivor changes a pin that
+                                 the specification defines
+signal layers                    the routing check counts the bond pads on TopMetal2 as routing;
+                                 no signal wire is above Metal5 (own check)
+================================ ================================================================
+
+The Liberty models of r08's slow and fast corners relate the ``out_clk`` pin's arcs to
+``out_clk`` itself, and a Liberty reader drops them, so those two models have no delay from
+``core_clk`` to ``out_clk``. The typical model written by the hand-off script has that delay, and
+the slow and fast models need the same step in the next run.

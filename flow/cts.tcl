@@ -476,6 +476,43 @@ note "out_clk: $stages line buffers from the core_clk pad"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf slew
+#
+# Sign-off holds every clock pin to 150 ps at the typical corner, which the
+# builder's leaves missed by 10 ps on long branches (r08). This session has
+# the slow corner alone, and on placement parasitics the slow slew ran about
+# 1.27 times the routed typical one there, so leaves whose pins pass
+# leaf_slew_target here get the next stronger buffer.
+set leaf_slew_target 0.16
+set leaf_strength {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach iterm [concat [sinks_below $pad_net] [sinks_below $in_mux_net]] {
+    if {[get_property [sta_pin $iterm] slew_max] > $leaf_slew_target} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  set swapped 0
+  foreach inst [lsort -unique $drivers] {
+    set index [lsearch -exact $leaf_strength [[$inst getMaster] getName]]
+    if {$index >= 0 && $index < [llength $leaf_strength] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_strength [expr {$index + 1}]]]
+      incr swapped
+    }
+  }
+  incr leaf_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+note "leaf slew: $leaf_swaps buffers swapped for stronger ones, target [format %.3f $leaf_slew_target] ns"
+
 # Group balance
 #
 # The tree builder balances each group's tree on its own, and their means
@@ -528,16 +565,17 @@ note "group balance: $balance_index cells, group means [join [lmap gate $gates {
 # it, so the pad register's load select has only about a nanosecond after
 # the input pad. The output link's registers are therefore clocked as late
 # as the 3.5 ns insertion limit allows, at lag_target. That figure is read
-# on placement parasitics, which put the tree's arrivals about 12% later
-# than the routed wires do, so 3.85 ns here lands near 3.4 ns after routing.
-# Their out_data paths have two nanoseconds to spare, and the paths from
-# them back into the compressor more.
+# on placement parasitics, which put the tree's arrivals about 10% later
+# than the routed wires do with the late derate (3.85 ns here gave 3.64 ns
+# at sign-off in r08), so 3.45 ns here should land near 3.26 ns. Their
+# out_data paths have two nanoseconds to spare, and the paths from them
+# back into the compressor more.
 #
 # They leave their leaves in clusters of eight within their group. Each
 # cluster is fed from a net of its group's tree that is early enough, over
 # a buffer at the tap, delay cells and a buffer at the registers, and delay
 # cells go in one per cluster and round until each cluster's mean arrives.
-set lag_target 3.85
+set lag_target 3.45
 set lag_tolerance 0.03
 set lag_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_2 0.1}
 set lag_pins {}

@@ -13,19 +13,23 @@
 
 set ::clock_tree_built 1
 set step $::env(ECO_STEP)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_2_route"}]
 if {$step eq "setup"} {
   set corners slow
-  set stage_input 8_2_route.odb
-} else {
+  set stage_input $eco_input.odb
+} elseif {$step eq "hold"} {
   set corners fast
   set stage_input 9_1_eco_setup.odb
+} else {
+  set corners [list $::env(ECO_CORNER)]
+  set stage_input 9_eco.odb
 }
 source [file join [file dirname [info script]] open.tcl]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
-set report [open $build/reports/9_eco.rpt [expr {$step eq "setup" ? "w" : "a"}]]
+set report [open $build/reports/9_eco.rpt [expr {$step eq "setup" && $eco_input eq "8_2_route" ? "w" : "a"}]]
 
 proc note {text} {
   puts $text
@@ -87,7 +91,60 @@ proc unroute_changed {before} {
 # Parasitics of the routed wires, at this session's corner. Nets that the
 # setup step changed are not in the fast corner's file and count as
 # unloaded, which makes their hold look worse, not better.
-read_spef $build/8_2_route_$corners.spef
+if {$step eq "check"} {
+
+  # Design rules on the parasitics extracted after the ECO's reroute. The
+  # pads' own pins are left out, since the board load breaks their Liberty
+  # limits by design and sign-off holds them to their tables instead.
+  # Clock pins are held to 150 ps at the typical corner as sign-off does.
+  read_spef $build/9_eco_$corners.spef
+  set misses 0
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_eco_rules_$corners.rpt
+  set file [open $build/reports/9_eco_rules_$corners.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isPad]} {
+        continue
+      }
+      incr misses
+    } elseif {[regexp {^(\S+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)} $line -> name limit]} {
+      # Fanout counts no antenna diode, as in sign-off.
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        incr misses
+        continue
+      }
+      set loads 0
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          incr loads
+        }
+      }
+      if {$loads > $limit} {
+        incr misses
+      }
+    }
+  }
+  close $file
+  set clock_misses 0
+  if {$corners eq "typ"} {
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[get_property $pin is_clock] && [get_property $pin slew_max] > 0.150} {
+        incr clock_misses
+      }
+    }
+  }
+  note [format "rules after the ECO (%s): %d pin misses, %d clock pins over 150 ps" $corners \
+    $misses $clock_misses]
+  set file [open $build/9_eco_misses_$corners.txt w]
+  puts $file [expr {$misses + $clock_misses}]
+  close $file
+  close $report
+  exit
+}
+
+read_spef $build/${eco_input}_$corners.spef
 
 # The fill cells come out, so that new and resized cells find room.
 remove_fillers
@@ -180,6 +237,30 @@ if {$step eq "setup"} {
 
   repair_timing -setup -setup_margin 0.02 -max_passes 2000
   slacks "repaired (slow)"
+
+  # Clock leaves whose pins pass leaf_slew_target on the routed wires get the
+  # next stronger buffer. At the slow corner it is about 1.3 times the
+  # typical slew, which sign-off holds to 150 ps.
+  set leaf_slew_target 0.185
+  set leaf_strength {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_clock] && [get_property $pin slew_max] > $leaf_slew_target} {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  set swapped 0
+  foreach inst [lsort -unique $drivers] {
+    set index [lsearch -exact $leaf_strength [[$inst getMaster] getName]]
+    if {$index >= 0 && $index < [llength $leaf_strength] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_strength [expr {$index + 1}]]]
+      incr swapped
+    }
+  }
+  note "clock leaves over [format %.3f $leaf_slew_target] ns: $swapped buffers swapped for stronger ones"
 
   # The cells that the hold step must leave free to move go with the
   # database, and the nets that changed lose their wires here.

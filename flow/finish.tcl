@@ -73,7 +73,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set scale [dict get {slow 1.11 fast 0.89} $corner]
+  set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
   adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
   write_spef $build/${view_name}_$corner.spef
 
@@ -82,6 +82,11 @@ if {![info exists ::env(VIEW_CORNER)]} {
   if {$view_name eq "kilim"} {
     read_spef $build/kilim_$corner.spef
     set_clock_latency -source 0 [all_clocks]
+
+    # A model written with out_clk as a generated clock relates out_clk's
+    # arcs to itself, and Liberty readers drop them. Without it, out_clk
+    # takes its arcs from core_clk like out_data.
+    delete_generated_clock [get_clocks out_clk]
     write_timing_model -library_name kilim_$corner $build/kilim_$corner.lib
   }
 }

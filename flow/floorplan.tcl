@@ -77,11 +77,12 @@ odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 
 # Die and core. The core edge follows from the starting utilization, and the
 # die adds the pad ring and the core ring on each side. The die must also
-# hold the longest pad row with a filler gap between neighbours, since the
-# kit's supply pads must not abut another pad.
+# hold the longest pad row. The kit's rules show no marker with pads
+# abutting, supply pads included (run record "Pad gap"), so no gap is
+# required.
 set pad_width 80.0
 set corner_size 180.0
-set pad_gap_min 10.0
+set pad_gap_min 0.0
 set io_offset [expr {$pad_ring_depth - $corner_size}]
 
 set pads_per_edge 0
@@ -338,6 +339,14 @@ set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 set west_x [snap_x [expr {$centre_x - $bank_channel / 2 - $bank_width}] down]
 set east_x [snap_x [expr {$centre_x + $bank_channel / 2}] up]
+
+# Where the east column reaches under the head table, bank 1's pins face the
+# head table's pins, and the island moves down to keep a pin channel there.
+set head_box [$head getBBox]
+if {$east_x + $bank_width > [um [$head_box xMin]] - $macro_gap} {
+  set centre_y [expr {min($centre_y,
+    [um [$head_box yMin]] - $pin_channel - $bank_height - $macro_gap / 2 - $row_height)}]
+}
 set upper_y [snap_y [expr {$centre_y + $macro_gap / 2}] up]
 set lower_y [snap_y [expr {$centre_y - $macro_gap / 2 - $bank_height}] down]
 place_macro_at [lindex $banks 0] $west_x $upper_y MX

@@ -314,6 +314,40 @@ foreach port $output_ports {
 }
 port_note "buffers between a port register and its other loads: $isolated"
 
+# Registers that an input pad selects: the pad's net, through buffers and
+# the functional side of a multiplexer that the mode pins hold, reaches the
+# select pins of multiplexers in front of their D pins. Mode pins, which the
+# SDC holds, select nothing here. Such registers (the
+# output link's, under out_ready) go beside the input pad, even where they
+# also drive an output pad, because the select arrives late in the cycle
+# and the output pads have time to spare.
+proc trace_select {net} {
+  set cells {}
+  set registers {}
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [loads_of [lindex $nets $i]] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[removable $inst]} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$pin in {A0 A1} && [$inst findITerm S] ne "NULL" && ![test_only $iterm]} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$pin eq "S" && [$inst findITerm X] ne "NULL"} {
+        foreach load [loads_of [[$inst findITerm X] getNet]] {
+          if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
+            lappend cells $inst
+            lappend registers [$load getInst]
+          }
+        }
+      }
+    }
+  }
+  return [list $cells $registers]
+}
+
 # Input registers
 port_note ""
 port_note "input pads"
@@ -321,7 +355,23 @@ foreach port $input_ports {
   lassign $port name pin
   lassign [trace_input [$pin getNet]] registers
   if {[llength $registers] == 0} {
-    port_note [format "  %-14s no register takes D from the pad" $name]
+    set cells {}
+    set registers {}
+    if {[sta::pin_sim_logic_value [get_pins [$pin getName]]] ni {0 1}} {
+      lassign [trace_select [$pin getNet]] cells registers
+    }
+    if {[llength $registers] == 0} {
+      port_note [format "  %-14s no register takes D from the pad" $name]
+      continue
+    }
+    foreach inst $cells {
+      move_to_pad $inst $pin
+    }
+    foreach register $registers {
+      move_to_pad $register $pin
+    }
+    port_note [format "  %-14s selects %d registers through %d cells: %s" $name [llength $registers] \
+      [llength $cells] [join [lmap inst [lrange $registers 0 3] {plain [$inst getName]}] {, }]]
     continue
   }
   foreach register $registers {

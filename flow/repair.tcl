@@ -48,6 +48,56 @@ if {[llength $far_loads] > 0} {
     -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name in_ready_fanout
 }
+
+# Memory inputs
+#
+# Nets into the memories' data and address pins broke the pins' 0.6 ns slew
+# limit after routing (r08: 1.94 ns at window bank 0), on detours round the
+# macros that no placement estimate shows. Each macro's input pins on a net
+# whose driver stands more than memory_reach away get a buffer of their
+# own beside the macro's pin edge, so the long wire ends at a cell pin.
+set memory_reach 60.0
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set groups [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [string match *CLK* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad] ||
+        [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend groups [$net getName] $iterm
+  }
+  dict for {net_name iterms} $groups {
+    set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+    set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {!$found || abs($driver_x - $x) + abs($driver_y - $y) < $memory_reach * $dbu} {
+      continue
+    }
+    if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+      set y [expr {[$macro_box yMin] - 14.0 * $dbu}]
+    } else {
+      set y [expr {[$macro_box yMax] + 14.0 * $dbu}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net $net_name] \
+      -load_pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name memory_input_$memory_buffers
+    incr memory_buffers
+  }
+}
 }
 estimate_parasitics -placement
 
@@ -81,6 +131,7 @@ proc cell_area {} {
 if {$step eq "setup"} {
 
 slacks "after tree"
+note "memory input buffers: $memory_buffers, for pins more than $memory_reach um from their driver"
 
 # Design rules on the nets that the tree and the moves changed
 repair_design -slew_margin 10 -cap_margin 10

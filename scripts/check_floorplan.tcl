@@ -434,33 +434,6 @@ for {set i 0} {$i < [llength $names]} {incr i} {
 result macro_gaps [expr {[llength $gap_faults] == 0}] \
   [expr {[llength $gap_faults] ? [join [lsort -unique $gap_faults] {; }] : "40 um apart, 60 um across pin edges"}]
 
-# Routing layers
-set layer_faults {}
-if {$max_routing_layer ne "Metal5"} {
-  lappend layer_faults "flow's max routing layer is $max_routing_layer"
-}
-if {[lsearch -exact $signal_layers $min_routing_layer] < 0} {
-  lappend layer_faults "flow's min routing layer is $min_routing_layer"
-}
-set top_signal [[$tech findLayer Metal5] getRoutingLevel]
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [wire_shapes [$net getWire]] {
-    set layer [lindex $shape 0]
-    if {[$layer getRoutingLevel] > $top_signal} {
-      incr high_wires
-    }
-  }
-}
-if {$high_wires > 0} {
-  lappend layer_faults "$high_wires signal shapes above Metal5"
-}
-result routing_layers [expr {[llength $layer_faults] == 0}] \
-  [expr {[llength $layer_faults] ? [join $layer_faults {; }] : "signals on $min_routing_layer to $max_routing_layer"}]
-
 # Scan
 #
 # Every flop is a scan cell, except the stagger counter on the ungated test

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Keep-out square and TopMetal2 spacing (TM2.bR) on the final, filled GDS."""
+"""Keep-out square by shape and by net, and TopMetal2 spacing (TM2.bR), on the final GDS and database."""
 
 import argparse
 import os
@@ -19,6 +19,9 @@ FRONT_END = ["Activ", "GatPoly", "Cont"]
 METALS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
 STRAPS = ["TopMetal1", "TopMetal2"]
 STRAP_WIDTH = 10.0
+SUPPLIES = ["VDD", "VSS"]
+ALLOWED_INSIDE = ["TopMetal1.drawing", "TopVia2.drawing", "TopMetal2.drawing",
+                  "prBoundary.boundary", "EdgeSeal.boundary"]
 FILLED = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # TM2.bR in the kit's DRC deck (rule_decks/beol/5_25_topmetal2.drc), a
@@ -53,28 +56,118 @@ def kit_layers(path):
     return layers
 
 
-def keep_out_of_database(odb):
-    """The block's keep_out property (x0 y0 x1 y1 in um), read with openroad."""
+# The square, every instance and every wire shape or via of the database
+# that overlaps it, in database units
+DATABASE_VIEW = r"""
+read_db {%s}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set property [odb::dbStringProperty_find $block keep_out]
+if {$property eq "NULL"} {
+  puts "KEEP_OUT none"
+  exit
+}
+puts "KEEP_OUT [$property getValue]"
+puts "DBU $dbu"
+lassign [lmap value [$property getValue] {expr {round($value * $dbu)}}] kx0 ky0 kx1 ky1
+proc overlaps {x0 y0 x1 y1} {
+  expr {$x0 < $::kx1 && $x1 > $::kx0 && $y0 < $::ky1 && $y1 > $::ky0}
+}
+proc via_layers {via} {
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+proc corners {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach inst [$block getInsts] {
+  if {[overlaps {*}[corners [$inst getBBox]]]} {
+    puts "INST [$inst getName] [[$inst getMaster] getName] [[$inst getMaster] getType]"
+  }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [list via {*}[via_layers $via] {*}[corners $box]]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        lappend shapes [list wire $layer $layer {*}[corners $box]]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend shapes [list via {*}[via_layers $via] {*}[corners $shape]]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          lappend shapes [list wire $layer $layer {*}[corners $shape]]
+        }
+      }
+    }
+  }
+  foreach shape $shapes {
+    if {[overlaps {*}[lrange $shape 3 end]]} {
+      puts "SHAPE [$net getName] [$net getSigType] [join $shape { }]"
+    }
+  }
+}
+puts "END"
+"""
+
+
+def database_view(odb):
+    """Keep-out square, instances and net shapes over it, read with openroad."""
     if not os.path.exists(odb):
         raise GdsError(f"database {odb} is missing")
-    script = ("read_db {%s}\n"
-              "set property [odb::dbStringProperty_find [ord::get_db_block] keep_out]\n"
-              "puts \"KEEP_OUT [expr {$property eq {NULL} ? {none} : [$property getValue]}]\"\n") % odb
     try:
-        run = subprocess.run(["openroad", "-no_init", "-exit"], input=script, capture_output=True, text=True)
+        run = subprocess.run(["openroad", "-no_init", "-exit"], input=DATABASE_VIEW % odb,
+                             capture_output=True, text=True)
     except OSError as error:
         raise GdsError(f"openroad cannot run: {error}")
-    match = re.search(r"^KEEP_OUT (.*)$", run.stdout, re.M)
-    if not match or match.group(1).strip() == "none":
+    view = {"instances": [], "shapes": []}
+    for line in run.stdout.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "KEEP_OUT":
+            view["keep_out"] = " ".join(words[1:])
+        elif words[0] == "DBU":
+            view["dbu"] = int(words[1])
+        elif words[0] == "INST":
+            view["instances"].append((words[1], words[2], words[3]))
+        elif words[0] == "SHAPE":
+            net, kind, bottom, top = words[1], words[3], words[4], words[5]
+            view["shapes"].append((net, words[2], kind, bottom, top, tuple(int(value) for value in words[6:10])))
+        elif words[0] == "END":
+            view["complete"] = True
+    if view.get("keep_out", "none") == "none":
         raise GdsError(f"no keep_out property in {odb}")
-    return match.group(1)
+    if not view.get("complete") or "dbu" not in view:
+        raise GdsError(f"openroad did not read {odb} to its end: {(run.stderr or run.stdout)[-300:]}")
+    return view
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds", help="final GDS, filled, with its seal ring")
-    parser.add_argument("--odb", help="database whose block property keep_out gives the square")
-    parser.add_argument("--keep-out", help="the square as 'x0 y0 x1 y1' in um, in place of --odb")
+    parser.add_argument("--odb", help="final database, whose block property keep_out gives the square")
     parser.add_argument("--lyp", default=LYP, help="the kit's KLayout layer properties")
     parser.add_argument("--top", default="kilim", help="top cell (default kilim)")
     args = parser.parse_args()
@@ -91,13 +184,14 @@ def main():
             raise GdsError("the klayout Python module is not installed")
         layers = kit_layers(args.lyp)
         needed = ([f"{name}.drawing" for name in FRONT_END + METALS + STRAPS + ["TopVia2", "IND"]]
-                  + [f"{name}.nofill" for name in FILLED] + ["prBoundary.boundary", "EdgeSeal.drawing"])
+                  + [f"{name}.nofill" for name in FILLED] + ALLOWED_INSIDE + ["EdgeSeal.drawing"])
         absent = [name for name in needed if name not in layers]
         if absent:
             raise GdsError(f"{args.lyp} has no layer {', '.join(absent)}")
-        if args.keep_out is None and args.odb is None:
-            raise GdsError("neither --keep-out nor --odb gives the keep-out square")
-        text = args.keep_out if args.keep_out is not None else keep_out_of_database(args.odb)
+        if args.odb is None:
+            raise GdsError("no database (--odb) gives the keep-out square and its nets")
+        view = database_view(args.odb)
+        text = view["keep_out"]
         try:
             x0, y0, x1, y1 = (float(value) for value in text.split())
         except ValueError:
@@ -219,6 +313,60 @@ def main():
     result("keep_out_straps", not others,
            f"{pieces} TopMetal1 and TopMetal2 pieces inside, {len(others)} of them not straps"
            + (f" ({others[0]})" if others else ""))
+
+    # By net in the database: VDD and VSS on TopMetal1 and TopMetal2 only,
+    # with TopVia2 between them, and no instance of any kind
+    database_dbu = view["dbu"]
+    supply = {name: [] for name in STRAPS + ["TopVia2"]}
+    supply_shapes = 0
+    others = []
+    for net, kind_of_net, kind, bottom, top_layer, corners in view["shapes"]:
+        if net in SUPPLIES and kind_of_net in ("POWER", "GROUND") and {bottom, top_layer} <= set(STRAPS):
+            supply_shapes += 1
+            for name in [bottom] if kind == "wire" else supply:
+                supply[name].append(corners)
+        else:
+            layer = bottom if kind == "wire" else f"{bottom}-{top_layer} via"
+            others.append(f"{net} {layer} at ({corners[0] / database_dbu:.2f} {corners[1] / database_dbu:.2f})")
+    result("keep_out_nets", not others,
+           f"{supply_shapes} VDD and VSS shapes on TopMetal1 and TopMetal2 over the"
+           f" square, {len(others)} others" + (f" ({'; '.join(others[:3])})" if others else ""))
+    instances = [f"{name} ({master}, {kind})" for name, master, kind in view["instances"]]
+    result("keep_out_instances", not instances,
+           f"{len(instances)} instances of the database overlap the square" +
+           (f" ({'; '.join(instances[:3])})" if instances else ""))
+
+    # Every GDS layer but the straps, their via, the no-fill markers and the
+    # outlines, fill included. An outline inside belongs to the die or the
+    # seal ring, or else to a cell, which keep_out_cells finds.
+    allowed = {layers[name] for name in ALLOWED_INSIDE} | \
+        {pair for name, pair in layers.items() if name.endswith(".nofill")}
+    names = {pair: name for name, pair in layers.items()}
+    stray = []
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        if (info.layer, info.datatype) in allowed:
+            continue
+        found = (db.Region(top.begin_shapes_rec_touching(layer_index, square)) & inside).merged()
+        if not found.is_empty():
+            name = names.get((info.layer, info.datatype), f"{info.layer}/{info.datatype}")
+            stray.append(f"{name} {found.count()} shapes at {first(found)}")
+    result("keep_out_layers", not stray,
+           ("shapes inside: " + ", ".join(stray[:6])) if stray
+           else "no shape inside but TopMetal1, TopVia2, TopMetal2 and no-fill")
+
+    # The GDS top metal inside the square is the database's supply wiring
+    uncovered = []
+    for name in STRAPS + ["TopVia2"]:
+        wiring = db.Region()
+        for corners in supply[name]:
+            wiring.insert(db.Box(*(um(value / database_dbu) for value in corners)))
+        extra = shapes_inside(f"{name}.drawing") - wiring
+        if not extra.is_empty():
+            uncovered.append(f"{name} {area(extra):.2f} um2 at {first(extra)}")
+    result("keep_out_top_metal", not uncovered,
+           ("not VDD or VSS wiring of the database: " + ", ".join(uncovered)) if uncovered
+           else "TopMetal1, TopVia2 and TopMetal2 inside lie on VDD and VSS wiring of the database")
 
     # No-fill layers over the whole square
     uncovered = []

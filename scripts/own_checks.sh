@@ -2,10 +2,10 @@
 # The project's own sign-off checks on the final views, each run to its end
 #
 # Paths default to build/kilim and may be set: BUILD, FINAL_ODB, FINAL_V,
-# FINAL_GDS, SPEF_SLOW, SPEF_FAST, and WORK for the checks' own files. A
-# failing step whose key (own_STEP) stands in signoff/pending, or in the
-# file that CHECK_PENDING names, counts as expected. A listed step that
-# passes fails, so the list stays true.
+# FINAL_GDS, SPEF_SLOW, SPEF_FAST, CHAINS (the tester's chain definition)
+# and WORK for the checks' own files. A failing step whose key (own_STEP)
+# stands in signoff/pending, or in the file that CHECK_PENDING names, counts
+# as expected. A listed step that passes fails, so the list stays true.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -88,14 +88,21 @@ step clock_slew env CHECK_DB="$odb" "${slow_env[@]}" "${fast_env[@]}" \
 # structure and a shift through every chain of the final netlist
 step scan_targets python3 scripts/check_scan_targets.py "$netlist"
 step shift_groups python3 scripts/check_shift_groups.py "$netlist"
-step scan_shift bash -c 'python3 scripts/scan_definition.py "$1" -o "$2/chains.txt" &&
-  python3 scripts/scan_shift_sim.py "$1" "$2/chains.txt" --workdir "$2/shift"' scan_shift "$netlist" "$work"
+chains=${CHAINS:-$build/kilim_chains.txt}
+step scan_shift python3 scripts/scan_shift_sim.py "$netlist" "$chains" --workdir "$work/shift"
 
 # Keep-out and TopMetal2 spacing on the filled GDS
 step gds "${PYTHON_EXE:-python3}" scripts/check_gds.py "$gds" --odb "$odb"
 
 # Pin sides, starting utilization and the rest of the floorplan targets
 step floorplan env CHECK_DB="$odb" openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Signal and clock routing on Metal1 to Metal5, supplies up to TopMetal2
+step routing_layers env CHECK_DB="$odb" openroad -no_init -exit scripts/check_routing_layers.tcl
+
+# Pad table of the final database against the interface document's pinout
+step pinout bash -c 'python3 scripts/pinout_table.py "$1" -o "$2/kilim_pinout.txt" &&
+  python3 scripts/check_pinout.py "$2/kilim_pinout.txt"' pinout "$odb" "$work"
 
 verdict=PASS
 if [ "$failed" != 0 ]; then

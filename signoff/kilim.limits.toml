@@ -22,8 +22,10 @@ role = "fast"
 # 2% (24 mV) at 1.25 times each workload's power is 1.6% at the simulated power
 ir_drop_pct = 1.6
 
+# Signals route on Metal1 to Metal5. The chip's ports are the kit's bond
+# pads on TopMetal2, and the routing check counts ports, so the signal layer
+# limit is measured by the project's own check of the routed database.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -115,3 +117,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_noise_tile_cycles"
 max = 2100
+
+# Outline: the west and east pad rows set a 2,530 um square die, larger than
+# the 50% core needs
+[[goal]]
+figure = "die_area_um2"
+max = 6400900

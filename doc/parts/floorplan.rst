@@ -1,9 +1,8 @@
 Floorplan and power grid
 ========================
 
-kilim-HRE is one flat level inside its pad ring. The die is square and set by the west and east
-pad rows, which hold 21 pads each, so the core inside it is a little larger than the logic
-needs at 50% and starts at about 45% utilization. The nine SRAM macros are placed along the data
+kilim-HRE is one flat level inside its pad ring. The die is square and sized for a core at
+50% starting utilization, which leaves room for the 21 pads of the west and east rows. The nine SRAM macros are placed along the data
 flow from west to east, and a square keep-out for the process monitor takes the core's
 south-west corner. Synthesis runs in
 OpenROAD-flow-scripts (``flow/config.mk``), and every later stage is a Tcl script of our own in
@@ -14,32 +13,34 @@ Die and core
 
 The pad ring is 320 um deep on every side: 70 um of seal-ring offset, the 70 um bond pad and the
 180 um pad. The core ring needs 35 um more, so the core starts 355 um inside the die edge. Along
-an edge the pads sit between two 180 um corners, each in an equal slot. Every slot leaves at
-least 10 um of I/O filler between neighbours, because the kit's supply pads must not abut
-another pad, and every edge holds one VDD and one VSS pad.
+an edge the pads sit between two 180 um corners, each in an equal slot, and I/O fillers close
+the gaps. The kit's rules ask for no gap between pads: its DRC gives no marker on rows of
+abutting pads, each supply pad between two signal pads included (run record "Pad gap"). Every
+edge holds one VDD and one VSS pad.
 
-The core edge that the logic needs follows from the synthesized area. We count the cells after
-the mapper's buffers are removed (those come back only where placement needs them) and the
-macros, and size a square core for 50% utilization.
+The core edge follows from the synthesized area. We count the cells after the mapper's buffers
+are removed (those come back only where placement needs them) and the macros, and size a
+square core for 50% utilization. Figures are from the floorplan report of r09.
 
 ================================== ========================================= ===========
 figure                             derivation                                value
 ================================== ========================================= ===========
-synthesized cells, no buffers      synthesis report                          587,463 um2
+synthesized cells, no buffers      synthesis report                          600,784 um2
 macros                             nine kit macros                           893,786 um2
-core edge for 50%                  sqrt((587,463 + 893,786) / 0.5)           1,721 um
-die edge for the logic             1,721 + 2 x 355                           2,431 um
-die edge for the pads              2 x 320 + 21 x (80 + 10)                  2,530 um
-die edge taken                     the larger, rounded up to 10 um           2,530 um
-core                               2,530 - 2 x 355, snapped to the rows      1,819.68 x 1,818.18 um
-starting utilization               (587,463 + 893,786) / core area           44.8%
+core edge for 50%                  sqrt((600,784 + 893,786) / 0.5)           1,729 um
+die edge for the logic             1,729 + 2 x 355                           2,439 um
+die edge for the pads              2 x 320 + 21 x 80                         2,320 um
+die edge taken                     the larger, rounded up to 10 um           2,440 um
+core                               2,440 - 2 x 355, snapped to the rows      1,729.44 x 1,727.46 um
+starting utilization               (600,784 + 893,786) / core area           50.0%
 ================================== ========================================= ===========
 
-The die is pad-bound. It stays at 2,530 um until the synthesized cells pass about
-760,000 um2, and beyond that the core grows with them at 50%. The floorplan script
-repeats this derivation on every run from the database, so the table's figures move with the
-RTL. The core's corner sits at (355.20, 355.32) um, a multiple of the 0.48 um site in x and
-of the 0.42 um track in y, so rows, tracks and cell pins all line up from the die origin.
+The die is area-bound, so the core grows with the synthesized cells at 50%. Up to r08 it was
+pad-bound at 2,530 um, with 10 um of filler taken between pads for a rule that the kit does not
+have. The floorplan script repeats this derivation on every run from the database, so the
+table's figures move with the RTL. The core's corner sits at (355.20, 355.32) um, a multiple of
+the 0.48 um site in x and of the 0.42 um track in y, so rows, tracks and cell pins all line up
+from the die origin.
 
 Tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y, which matches the
 cells' pins. Signals route on Metal2 to Metal5 (Metal1 only inside cells), and the grid uses
@@ -59,9 +60,9 @@ VSS, three IOVDD and three IOVSS bond pads.
 ================ ======= ============== ===================================
 edge             pads    slot           gap between pads
 ================ ======= ============== ===================================
-west, east       21      90.0 um        10 um
-north            14      135.0 um       55 um
-south            8       236.3 um       156 um
+west, east       21      85.7 um        5 or 6 um
+north            14      128.6 um       48 or 49 um
+south            8       225.0 um       145 um
 ================ ======= ============== ===================================
 
 Memories
@@ -116,8 +117,8 @@ Keep-out
 --------
 
 The process monitor takes a square of a fifth of the core edge at the core's south-west
-corner. A fifth of 1,818.18 um is 363.6 um, which rounds up to 97 rows, so the square is
-366.66 um on a side, from (355.20, 355.32) to (721.86, 721.98) um. It has a hard placement
+corner. A fifth of 1,727.46 um is 345.5 um, which rounds up to 92 rows, so the square is
+347.76 um on a side, from (355.20, 355.32) to (702.96, 703.08) um. It has a hard placement
 blockage and routing blockages on Metal1 to Metal5, and its rows are removed, so no Metal1
 rail is drawn there. The row just above it is cut back to its east edge as well, because
 that row's lower rail would lie half inside the routing blockage, and pdngen left cells on it

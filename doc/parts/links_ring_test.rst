@@ -10,8 +10,18 @@ a skid register behind it. The pad register loads a new word at every edge where
 or where ``out_ready`` is 1, taking the skid register's word first if there is one, and the
 compressor's word otherwise. A compressor word that arrives while the pad register is full and
 stalled goes into the skid register. ``cmp_ready`` is simply "skid register empty", straight
-from a flop, so ``out_ready`` never reaches back into the compressor and its path ends at the
-pad register's load select.
+from a flop, so ``out_ready`` never reaches back into the compressor.
+
+``out_ready`` arrives late: 4.5 ns after ``out_clk`` at its pin and about 1.3 ns more through
+the input pad at the slow corner, which leaves about 1.5 ns before the capturing edge. So each
+of the 20 registers that it controls (the pad register's word, last flag and full flag, the
+skid full flag and ``tile_sent``) takes its next value through one kept kit multiplexer
+(``g_select[k].u_select``) selected by ``out_ready``. Both inputs of each multiplexer, the value
+for ``out_ready`` at 1 and at 0, are computed from registered state and the compressor's
+outputs, so they settle early in the cycle. The skid word register loads whenever a word is
+accepted behind a full pad register, whatever ``out_ready`` does. With ``out_ready`` at 1 that
+copy is never read, because the skid full flag stays 0. The placement stage puts the 20
+registers and their multiplexers beside the ``out_ready`` pad.
 
 =================== ====== ==========================================================
 register            reset  contents

@@ -63,3 +63,55 @@ def write_spef(path, nets):
         lines += ["*END", ""]
     Path(path).write_text("\n".join(lines))
     return path
+
+
+PAD_DESIGN = """module kilim (a, y);
+  input a;
+  output y;
+  wire a_core;
+  sg13g2_IOPadIn u_pad_a (.pad(a), .p2c(a_core));
+  sg13g2_inv_1 u_inv (.A(a_core), .Y(y));
+endmodule
+"""
+
+
+def build_routed_database(folder, die, body):
+    """A database of a die of this edge (um) with one input pad at the south
+    edge, 300 um from the east corner, its bond pad and port pin, an inverter
+    at (500, 500), the four supply nets and whatever the Tcl body adds."""
+    folder = Path(folder)
+    (folder / "design.v").write_text(PAD_DESIGN)
+    (folder / "make.tcl").write_text(f"""
+foreach lef {{sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70}} {{
+  read_lef {PLATFORM}/lef/$lef.lef
+}}
+read_verilog {folder}/design.v
+link_design kilim
+initialize_floorplan -die_area {{0 0 {die} {die}}} -core_area {{250 250 {die - 50} {die - 50}}} -site CoreSite
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set encoder [odb::dbWireEncoder]
+foreach {{name type}} {{VDD POWER VSS GROUND IOVDD POWER IOVSS GROUND}} {{
+  set net [odb::dbNet_create $block $name]
+  $net setSpecial
+  $net setSigType $type
+}}
+set pad [$block findInst u_pad_a]
+$pad setLocation {(die - 300) * 1000} 0
+$pad setPlacementStatus FIRM
+set bond [odb::dbInst_create $block [[ord::get_db] findMaster bondpad_70x70] IO_BOND_u_pad_a]
+$bond setLocation {(die - 295) * 1000} 180000
+$bond setPlacementStatus FIRM
+[$bond findITerm pad] connect [$block findNet a]
+set port_pin [odb::dbBPin_create [$block findBTerm a]]
+odb::dbBox_create $port_pin [$tech findLayer TopMetal2] {(die - 295) * 1000} 180000 {(die - 225) * 1000} 250000
+$port_pin setPlacementStatus FIRM
+set inv [$block findInst u_inv]
+$inv setLocation 500000 500000
+$inv setPlacementStatus PLACED
+{body}
+write_db {folder}/design.odb
+""")
+    code, output = run(["openroad", "-no_init", "-exit", folder / "make.tcl"])
+    assert code == 0 and (folder / "design.odb").exists(), output
+    return folder / "design.odb"

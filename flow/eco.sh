@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ECO rounds on the routed database, each judged on parasitics extracted
+# again after its reroute
+#
+# Needs BUILD_DIR, THREADS, SDC_FILE (the flow SDC) and FUNC_SDC_FILE. A
+# round repairs setup and design rules at the slow corner and hold at the
+# fast one, then every corner is extracted and checked for slew,
+# capacitance and fanout misses. Rounds repeat while misses remain, up to
+# eco_rounds; what is left after the last stands in the log and in
+# sign-off's electrical check.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+openroad=(openroad -no_init -exit)
+eco_rounds=3
+
+extract() {
+  VIEW_CORNER=$1 VIEW_INPUT=$2 SDC_FILE=$FUNC_SDC_FILE "${openroad[@]}" flow/finish.tcl
+}
+
+repair() {
+  ECO_INPUT=$1 ECO_STEP=setup "${openroad[@]}" flow/eco.tcl
+  ECO_INPUT=$1 ECO_STEP=hold "${openroad[@]}" flow/eco.tcl
+}
+
+# first round on the detailed route
+extract slow 8_2_route.odb
+extract fast 8_2_route.odb
+repair 8_2_route
+
+for round in $(seq 1 $eco_rounds); do
+  misses=0
+  for corner in slow typ fast; do
+    extract $corner 9_eco.odb
+    ECO_STEP=check ECO_CORNER=$corner "${openroad[@]}" flow/eco.tcl
+    misses=$((misses + $(cat "$BUILD_DIR/9_eco_misses_$corner.txt")))
+  done
+  echo "ECO round $round: $misses rule misses on the extracted reroute"
+  if [ "$misses" = 0 ] || [ "$round" = "$eco_rounds" ]; then
+    break
+  fi
+  repair 9_eco
+done
