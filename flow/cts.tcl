@@ -619,7 +619,7 @@ foreach gate $gates {
     lassign [lindex $best 0] tap driver_arrival tap_xy
     set near [add_buffer sg13g2_buf_8 output_lag_$lag_index $tap $pins $tap_xy]
     incr lag_index
-    set driver [add_buffer sg13g2_buf_4 output_lag_$lag_index [[$near findITerm X] getNet] $pins $pins_xy]
+    set driver [add_buffer sg13g2_buf_8 output_lag_$lag_index [[$near findITerm X] getNet] $pins $pins_xy]
     incr lag_index
     lappend lag_clusters [list $pins [$driver findITerm A] $pins_xy]
   }

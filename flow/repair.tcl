@@ -54,8 +54,9 @@ if {[llength $far_loads] > 0} {
 # Nets into the memories' data and address pins broke the pins' 0.6 ns slew
 # limit after routing (r08: 1.94 ns at window bank 0), on detours round the
 # macros that no placement estimate shows. Each macro's input pins on a net
-# whose driver stands more than memory_reach away get a buffer of their
-# own beside the macro's pin edge, so the long wire ends at a cell pin.
+# with any other pin more than memory_reach away, its driver or a load
+# beyond the macro, get a buffer of their own beside the macro's pin edge,
+# so the long wire ends at a cell pin.
 set memory_reach 60.0
 set memory_buffers 0
 foreach inst [$block getInsts] {
@@ -81,9 +82,14 @@ foreach inst [$block getInsts] {
     set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
-    set driver [[[lindex $iterms 0] getNet] getFirstOutput]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {!$found || abs($driver_x - $x) + abs($driver_y - $y) < $memory_reach * $dbu} {
+    set far 0
+    foreach other [[[lindex $iterms 0] getNet] getITerms] {
+      lassign [$other getAvgXY] found other_x other_y
+      if {$found && [$other getInst] ne $inst && abs($other_x - $x) + abs($other_y - $y) > $memory_reach * $dbu} {
+        set far 1
+      }
+    }
+    if {!$far} {
       continue
     }
     if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
@@ -95,6 +101,39 @@ foreach inst [$block getInsts] {
       -load_pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name memory_input_$memory_buffers
+    incr memory_buffers
+  }
+
+  # A memory output may drive 64 fF, so one whose loads lie beyond reach
+  # drives them through a buffer at its pin.
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set loads {}
+    set far 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [sta::find_pin [$other getName]]
+        lassign [$other getAvgXY] found other_x other_y
+        if {$found && abs($other_x - $x) + abs($other_y - $y) > $memory_reach * $dbu} {
+          set far 1
+        }
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+      set y [expr {[$macro_box yMin] - 14.0 * $dbu}]
+    } else {
+      set y [expr {[$macro_box yMax] + 14.0 * $dbu}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name memory_output_$memory_buffers
     incr memory_buffers
   }
 }
@@ -131,7 +170,7 @@ proc cell_area {} {
 if {$step eq "setup"} {
 
 slacks "after tree"
-note "memory input buffers: $memory_buffers, for pins more than $memory_reach um from their driver"
+note "memory input buffers: $memory_buffers, for pins more than $memory_reach um from another pin of their net"
 
 # Design rules on the nets that the tree and the moves changed
 repair_design -slew_margin 10 -cap_margin 10

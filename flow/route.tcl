@@ -45,9 +45,26 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   slacks "global route"
 
-  # Timing is not repaired here. Setup repair inside an incremental global
-  # route stopped this design with GRT-0229 (an edge usage of 65535), so the
-  # remaining misses go to the ECO stage on the routed database.
+  # Repair on global routes
+  #
+  # Nets that the placement estimate takes straight go round the memories
+  # once routed. In r09 a gate beside window bank 0 drove a net into the
+  # window channel round the bank's end, with 2.3 ns of slew, and setup read
+  # -4.26 ns here against -0.09 ns after the tree. Repair runs on the global
+  # routes' parasitics, then placement is legalized and the design routed
+  # again from scratch, since setup repair inside an incremental global
+  # route stopped with GRT-0229 (an edge usage of 65535). Two rounds took
+  # that run to -0.35 ns, and the ECO stage repairs the rest on the routed
+  # wires.
+  for {set round 0} {$round < 2 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < -0.05} {incr round} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -max_passes 2000
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_report_file $build/reports/8_1_congestion.rpt
+    estimate_parasitics -global_routing
+    slacks "repair round $round"
+  }
 
   # Antennas are only counted here. Diodes placed on global routes stopped
   # the incremental reroute of this design with GRT-0183 (heap underflow in

@@ -33,9 +33,19 @@ def write_definition(scan, chains, source, handle):
     print("test_clock core_clk period_ns 20", file=handle)
     print("mode shift test_mode 1 scan_en 1", file=handle)
     print("mode capture test_mode 1 scan_en 0", file=handle)
+    print("cycles_per_shift 4", file=handle)
     print("", file=handle)
+    print("# Test-mode entry, one step a line, with core_clk held low until step 4.", file=handle)
+    print("entry 1 core_clk low test_mode 1 scan_en 0 rst_n 0", file=handle)
+    print("entry 2 core_clk low test_mode 1 scan_en 0 rst_n 1", file=handle)
+    print("entry 3 core_clk low test_mode 1 scan_en 1 rst_n 1", file=handle)
+    print("entry 4 core_clk running test_mode 1 scan_en 1 rst_n 1", file=handle)
+    print("", file=handle)
+    print("# Each group's gate opens on its enable: in shift only in the cycle whose", file=handle)
+    print("# stagger count equals the group, in capture and in func always.", file=handle)
     for group in range(4):
-        print(f"group {group} gate {gates[group]} shift_cycle {group} flops {group_flops[group]}", file=handle)
+        print(f"group {group} gate {gates[group]} shift_cycle {group} flops {group_flops[group]}"
+              f" enable u_test_clock_ctrl.group_enable[{group}]", file=handle)
     for chain in chains:
         groups = {cell["clock"][0] for cell in chain["cells"] if cell["kind"] == "flop"}
         group = groups.pop()
@@ -73,7 +83,7 @@ def read_definition(path):
                 chains[current["index"]] = current
             elif words[0] == "cell":
                 current["cells"].append(words[2])
-            elif words[0] in ("lockup", "end", "test_clock", "mode"):
+            elif words[0] in ("lockup", "end", "test_clock", "mode", "cycles_per_shift", "entry"):
                 continue
             else:
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")

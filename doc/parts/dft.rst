@@ -148,14 +148,21 @@ line                                                           meaning
 ============================================================== ================================================
 ``test_clock core_clk period_ns 20``                           the test clock and its period
 ``mode shift test_mode 1 scan_en 1``                           pin values in shift, and likewise for capture
-``group G gate GATE shift_cycle C flops N``                    group G shifts in the cycles n with n mod 4 = C
+``cycles_per_shift 4``                                         test-clock cycles in which every chain moves a bit
+``entry S core_clk C test_mode T scan_en E rst_n R``           step S of test-mode entry, in order
+``group G gate GATE shift_cycle C flops N enable NET``         group G shifts in the cycles n with n mod 4 = C,
+                                                               its gate opens on the RTL signal NET
 ``chain K group G scan_in P scan_out P length N lockups M``    one chain, followed by its cells
 ``cell I NAME``                                                flop I of the chain, counted from the scan input
 ``lockup NAME``                                                a lockup latch, which holds no bit
 ``end chain K``                                                end of the chain
 ============================================================== ================================================
 
-A flop whose scan input is inverted on the way would carry the word ``inverted``. The bit shifted
+Test mode is entered with ``core_clk`` held low: ``test_mode`` goes to 1 with ``rst_n`` at 0,
+``rst_n`` is released, ``scan_en`` is set for shift, and only then does the test clock start, so
+its first rising edge is shift cycle 0. The ``make views`` stage writes the file from the final
+netlist as ``build/kilim/kilim_chains.txt``, and the own checks' scan shift simulation reads that
+same file. A flop whose scan input is inverted on the way would carry the word ``inverted``. The bit shifted
 in first leaves at the last cell, so after N shifts of a chain the bit that entered at shift s
 is in cell N - 1 - s. The header says which script wrote the file and from which netlist.
 
