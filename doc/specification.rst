@@ -205,6 +205,19 @@ chain table    RM_IHPSG13_2P_1024x32_c2_bm_bist   compressor ``sram_2p`` 1024 x 
 window 0, 1    RM_IHPSG13_2P_256x32_c2_bm_bist    compressor ``sram_2p`` 256 x 32     5.3 ns
 ============== ================================== ========== ======================== =============
 
+In shift the wrapper holds ``A_MEN`` and ``B_MEN`` at 0 on every port of all nine memories, so
+no word is read or written and each output keeps the last word read. In capture and in func the
+enables come from the units. The testbench's memory models fail on any port enabled while
+``test_mode`` and ``scan_en`` are both 1.
+
+======== ======================== ==============================================
+mode     ``A_MEN``, ``B_MEN``     contents and outputs
+======== ======================== ==============================================
+func     from the unit            read and written as the unit asks
+shift    0 on every port          unchanged, outputs hold the last word read
+capture  from the unit            read and written as in func
+======== ======================== ==============================================
+
 A read gives its word after the clock edge and holds it until the next read of that port.
 Every macro output is registered with no logic in front of the flop, except in the two loops
 that need the data in the same cycle: the head-table bypass and the chain walk.

@@ -49,6 +49,11 @@ module kilim_tb;
     .status_tile_out(status_tile_out)
   );
 
+  // The memory models fail on an enable while the chains shift. Verilator does not pass
+  // an always_comb write of a package variable on to its readers, so this block has an
+  // event control.
+  always @(test_mode, scan_en) macro_check_pkg::shift_mode = test_mode === 1'b1 && scan_en === 1'b1;
+
   // Limits from the specification and interface
   localparam int SETTING_CYCLES = 6;
   localparam int LITERAL_LATENCY = 12;
@@ -108,9 +113,14 @@ module kilim_tb;
   int in_ready_edge;
   realtime in_rise_time;
 
-  // Output link
+  // Output link. out_ready follows a percentage with random stalls, or one of the
+  // fixed patterns below.
+  typedef enum {READY_PERCENT, READY_TOGGLE, READY_OFFER_DIP, READY_LONG_LOW} ready_pattern_t;
+  ready_pattern_t out_ready_pattern;
   int out_ready_percent;
   int out_stall;
+  bit out_valid_before;
+  bit out_ready_before;
   bit out_hold_pending;
   logic [15:0] out_hold_data;
   bit out_hold_full;
@@ -372,6 +382,30 @@ module kilim_tb;
   // Output link: a word moves at the out_clk edge where out_valid and out_ready were 1
 
   function automatic bit next_out_ready();
+    bit offered;
+    case (out_ready_pattern)
+      READY_TOGGLE: return out_ready !== 1'b1;
+
+      // Ready falls in the cycle a word is first offered and rises one cycle later:
+      // always where out_valid rises, on every other word where one follows a transfer.
+      READY_OFFER_DIP: begin
+        offered = out_valid === 1'b1 && (!out_valid_before || out_ready_before);
+        if (offered && (!out_valid_before || random.chance(50))) return 0;
+        return 1;
+      end
+
+      // Long stalls, so the compressor and the skid buffer back up behind a held word
+      READY_LONG_LOW: begin
+        if (out_stall > 0) begin
+          out_stall--;
+          return out_ready === 1'b1;
+        end
+        out_stall = (out_ready === 1'b1) ? random.range(100, 800) : random.range(10, 300);
+        return out_ready !== 1'b1;
+      end
+
+      default: ;
+    endcase
     if (out_ready_percent >= 100) return 1;
     if (out_ready_percent <= 0) return 0;
     if (out_stall > 0) begin
@@ -385,6 +419,8 @@ module kilim_tb;
   // The pins in reset are judged from the second edge after rst_n falls, because a
   // simulation that starts with a reset net already low only applies it at a clock edge.
   function automatic void on_core_edge();
+    out_valid_before = out_valid === 1'b1;
+    out_ready_before = out_ready === 1'b1;
     core_edges_after_reset++;
     if (!rst_n) core_edges_in_reset++;
     if (reset_seen) begin
@@ -1180,7 +1216,7 @@ module kilim_tb;
   task automatic test_backpressure();
     tile_record_c record;
     longint gap;
-    watchdog_ns = 600_000;
+    watchdog_ns = 1_000_000;
     power_on();
     out_ready_percent = 100;
     for (int zeros = 64; zeros <= 240; zeros += 176) begin
@@ -1213,6 +1249,17 @@ module kilim_tb;
     in_gap_percent = 0;
     in_stop_percent = 0;
     out_ready_percent = 100;
+
+    // fixed out_ready patterns over a noise tile, which fills the skid buffer when
+    // ready falls, and a pattern tile with bursts of short copies
+    for (int p = READY_TOGGLE; p <= READY_LONG_LOW; p++) begin
+      out_ready_pattern = ready_pattern_t'(p);
+      out_stall = 0;
+      void'(send(noise_stream(random, "noise")));
+      void'(send(pattern_stream()));
+      wait_done(40_000);
+    end
+    out_ready_pattern = READY_PERCENT;
   endtask
 
   task automatic test_malformed();
@@ -1695,14 +1742,18 @@ module kilim_tb;
     to_capture();
     capture_tiles(1, 1);
 
-    // a shift burst in mid-tile, then capture again after a reset
+    // a shift burst while the compressor codes the first of two tiles and the second
+    // streams in, then capture again after a reset
     to_capture();
     out_ready_percent = 0;
     record = send(noise_stream(random, "noise"));
-    wait_first_word(record);
-    wait_cycles(random.range(300, 600));
+    void'(send(noise_stream(random, "noise")));
+    while (record.decoded_time < 0) @(posedge core_clk);
+    wait_cycles(random.range(20, 100));
     capture_checks = 0;
     @(negedge core_clk);
+    // out_ready at 1 keeps the compressor and its window reads going through the burst
+    out_ready_percent = 100;
     scan_en = 1;
     shift_chains = -1;
     begin
@@ -1780,9 +1831,12 @@ module kilim_tb;
     in_idle_edges = 0;
     in_edges_after_reset = 0;
     core_edges_after_reset = 0;
+    out_ready_pattern = READY_PERCENT;
     out_ready_percent = 100;
     out_stall = 0;
     out_ready = 1;
+    out_valid_before = 0;
+    out_ready_before = 1;
     ring_lag = 0;
     ring_busy = 0;
     skip_next_read = 0;

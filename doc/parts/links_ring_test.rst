@@ -271,5 +271,5 @@ script                     testbench                 checks
                                                      Icarus), and each same-word case (write and read, two
                                                      writes, read and write) on each two-port model, which must
                                                      stop Verilator with the error and give unknown data in
-                                                     Icarus
+                                                     Icarus; an enable on each port in scan shift fails
 ========================== ========================= ==========================================================

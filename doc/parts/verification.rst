@@ -135,9 +135,14 @@ settings     rotation and depth changed through the    each tile at an allowed s
              then just after a tile is decoded
 backpressure two tiles starting 5A, 00 x n, 11 with    the word ending the second literal leaves   DR-8
              ``out_ready`` 1; then random              within 12 cycles of the first word;
-             ``out_ready`` with stalls, ``in_valid``   every tile exact under back-pressure
-             gaps, ``in_clk`` stops, flush tokens and
-             random padding in the input
+             ``out_ready`` with stalls, ``in_valid``   every tile exact under back-pressure, and
+             gaps, ``in_clk`` stops, flush tokens and  ``out_data`` and ``out_valid`` held while
+             random padding in the input; then a       ``out_ready`` is 0
+             noise and a pattern tile under each of
+             ``out_ready`` toggling every cycle,
+             falling in the cycle a word is first
+             offered and rising one cycle later, and
+             held low for 100 to 800 cycles at a time
 malformed    copies reaching before the tile start     0x00 fill and cut at byte 2,047,            DR-5, DR-7
              (first token included) and past byte      ``status_error`` and ERROR_CLEAR, the next
              2,047, ERROR_CLEAR through the ring;      tile exact; then the status checks below
@@ -202,6 +207,13 @@ stream are left out of every figure. The depth-8 check allows 8 cycles a tile. T
 also makes one token a cycle, rather than by the compressor alone, and a tile's start and end in
 the compressor differ by a few cycles from tile to tile.
 
+The memory enables in shift are checked inside the bench rather than at the pins, since a
+memory left enabled in shift changes only its own contents while the core's state is scrambled
+anyway. Every memory model fails on a port enabled while ``test_mode`` and ``scan_en`` are both 1.
+The shift run covers idle memories after reset, and the capture run's shift burst starts while
+the compressor codes one tile and the next streams in, so it covers all nine memories in
+mid-tile.
+
 What the bench does not check
 -----------------------------
 
@@ -211,9 +223,6 @@ What the bench does not check
 - Scan. The RTL has no chains, so the shift run only keeps the pins known; chains are checked by
   the scan shift simulation on the final netlist. In the capture run the shift cadence is seen
   only on the ring (group 3) and on ``in_ready`` after a reset (group 0).
-- The memory enables in shift. A memory that is not disabled in shift changes only its own
-  contents and outputs while the core's state is scrambled anyway, and a reset follows before
-  any tile is checked, so the bench cannot see it at the pins.
 - The in_clk domain's reset path in test mode. ``in_ready`` rises at the same edge whether or not
   that domain's reset passes its synchronizer, so only the two extra edges in func are seen.
 - The settings carried in the decoder's output queue for any entry other than the one that holds

@@ -1,4 +1,15 @@
 // Single-port macro model, as the kit's functional model
+
+`ifndef MACRO_CHECK_PKG
+`define MACRO_CHECK_PKG
+// Scan shift flag that a testbench sets from test_mode and scan_en. The chip
+// must hold every memory enable low in shift, so a model clocked with an
+// enable high while it is set fails.
+package macro_check_pkg;
+  bit shift_mode = 1'b0;
+endpackage
+`endif
+
 module sram_1p_model #(
   parameter DATA_WIDTH = 32,
   parameter ADDR_WIDTH = 8
@@ -34,6 +45,9 @@ module sram_1p_model #(
   wire [DATA_WIDTH-1:0] a_bm_mux   = a_bist_en ? a_bist_bm   : a_bm;
 
   always @(posedge a_clk_mux) begin
+    if (macro_check_pkg::shift_mode && a_men_mux) begin
+      $error("%m: port a enabled in scan shift");
+    end
     if (a_men_mux && a_wen_mux) begin
       memory[a_addr_mux] <= (memory[a_addr_mux] & ~a_bm_mux) | (a_din_mux & a_bm_mux);
       if (a_ren_mux) begin

@@ -1,4 +1,15 @@
 // Two-port macro model that fails on a same-word access from both ports
+
+`ifndef MACRO_CHECK_PKG
+`define MACRO_CHECK_PKG
+// Scan shift flag that a testbench sets from test_mode and scan_en. The chip
+// must hold every memory enable low in shift, so a model clocked with an
+// enable high while it is set fails.
+package macro_check_pkg;
+  bit shift_mode = 1'b0;
+endpackage
+`endif
+
 module sram_2p_model #(
   parameter DATA_WIDTH = 32,
   parameter ADDR_WIDTH = 9
@@ -117,6 +128,9 @@ module sram_2p_model #(
     a_write = a_men_mux && a_wen_mux;
     a_read = a_men_mux && a_ren_mux;
     a_word = a_addr_mux;
+    if (macro_check_pkg::shift_mode && a_men_mux) begin
+      $error("%s: port a enabled in scan shift", macro_path);
+    end
     if (a_men_mux && a_wen_mux) begin
       memory[a_addr_mux] <= (memory[a_addr_mux] & ~a_bm_mux) | (a_din_mux & a_bm_mux);
       if (a_ren_mux) begin
@@ -135,6 +149,9 @@ module sram_2p_model #(
     b_write = b_men_mux && b_wen_mux;
     b_read = b_men_mux && b_ren_mux;
     b_word = b_addr_mux;
+    if (macro_check_pkg::shift_mode && b_men_mux) begin
+      $error("%s: port b enabled in scan shift", macro_path);
+    end
     if (b_men_mux && b_wen_mux) begin
       memory[b_addr_mux] <= (memory[b_addr_mux] & ~b_bm_mux) | (b_din_mux & b_bm_mux);
       if (b_ren_mux) begin

@@ -1,5 +1,6 @@
-// Our macro models: clean accesses pass, a same-word access fails
+// Our macro models: clean accesses pass, a same-word access or an enable in scan shift fails
 module macro_model_tb;
+  import macro_check_pkg::*;
 
   localparam int MACROS = 5;
 
@@ -153,6 +154,11 @@ module macro_model_tb;
     int b_op;
     depth = depth_of(m);
 
+    // idle cycles in scan shift pass
+    shift_mode = 1'b1;
+    repeat (3) cycle(m, 0, 0, '0, '0, 0, 0, '0, '0);
+    shift_mode = 1'b0;
+
     // fill every word, two at a time on the two-port macros
     for (int w = 0; w < depth; w += 2) begin
       if (m < 4) begin
@@ -243,8 +249,31 @@ module macro_model_tb;
     $display("CONFLICT DATA UNKNOWN macro %0d kind %0d", m, kind);
   endtask
 
+  // one read enable on port a (0) or b (1) while the chains shift
+  task automatic shift_run(input int m, input int port);
+    shift_mode = 1'b1;
+    cycle(m, 0, 0, '0, '0, 0, 0, '0, '0);
+    @(negedge clk);
+    a_men = '0;
+    a_ren = '0;
+    b_men = '0;
+    b_ren = '0;
+    if (port == 0) begin
+      a_men[m] = 1'b1;
+      a_ren[m] = 1'b1;
+    end else begin
+      b_men[m] = 1'b1;
+      b_ren[m] = 1'b1;
+    end
+    @(posedge clk);
+    #1;
+    $display("ENABLE IN SHIFT REACHED macro %0d port %0d", m, port);
+  endtask
+
   int bad_macro;
   int bad_kind;
+  int shift_macro;
+  int shift_port;
 
   initial begin
     a_men = '0;
@@ -268,7 +297,12 @@ module macro_model_tb;
       end
     end
 
-    if ($value$plusargs("bad_macro=%d", bad_macro)) begin
+    if ($value$plusargs("shift_macro=%d", shift_macro)) begin
+      if (!$value$plusargs("shift_port=%d", shift_port)) begin
+        shift_port = 0;
+      end
+      shift_run(shift_macro, shift_port);
+    end else if ($value$plusargs("bad_macro=%d", bad_macro)) begin
       if (!$value$plusargs("bad_kind=%d", bad_kind)) begin
         bad_kind = 0;
       end
