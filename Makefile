@@ -103,6 +103,7 @@ picture: place
 # The checks run every time: they are quick, and a verdict must never be cached.
 check: place
 	$(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/6_dpl.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/6_dpl.odb $(OPENROAD) scripts/check_routing_layers.tcl
 
 # A macro moved into the keep-out, and chains stitched 17% apart in length,
 # must each make the check fail on that item, whatever signoff/pending holds.

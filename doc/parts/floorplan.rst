@@ -356,11 +356,17 @@ pad_cells                       inputs on ``sg13g2_IOPadIn``, outputs on ``sg13g
 macro_orientation, macro_place  orientation and region as in the table above, fixed, on the
                                 manufacturing grid, inside the core
 macro_gaps                      40 um between macros, 60 um across a pin edge
-routing_layers                  the flow's signal layers end at Metal5, no signal wire above
 scan_cells                      every flop is a scan cell, except plain flops on the ungated
                                 test clock (the stagger counter)
 scan_chains                     eight chains from ``in_data[k]``, lengths within 2%
 =============================== ===============================================================
+
+``scripts/check_routing_layers.tcl`` runs beside it in ``make check`` and again on the final
+database in the own sign-off checks. It passes when the flow's signal layers end at Metal5 and no
+wire, via or pin shape of a signal or clock net lies above Metal5. The port pins on the bond
+pads, which are TopMetal2 in the kit's pad cells, are left out, and only VDD, VSS, IOVDD and IOVSS
+reach TopMetal1 and TopMetal2. This check, not the sign-off command, measures the signal layer
+limit, because the command counts the bond pads as routing.
 
 ``scan_chains`` follows each chain from the ``in_data[k]`` pad through the scan inputs (passing
 buffers, inverters and lockup latches) to the scan-out multiplexer in front of
