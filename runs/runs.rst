@@ -92,6 +92,15 @@ included.
      - 0
      - 0 router; deck below
      - 875,207 final
+   * - r09
+     - 08c699d
+     - ECO, stopped (die 2,440 um)
+     - 47,601 (34,825)
+     - -4.258 / -581.9 at global route, -10.560 / -645.0 routed
+     - -
+     - 0
+     - 0 router
+     - 878,471 after repair
 
 Records of r01 to r07 follow.
 
@@ -375,3 +384,43 @@ insertion delay failed at 3.636 ns (the lagged registers; the rest of the tree r
 
 .. image:: pictures/r08_final.png
    :width: 500
+
+r09: the die at 50%, out_ready through one select
+================================================
+
+The flow of 08c699d ran from a clean clone as ``make signoff``. It brought the changes for the
+closure issue's first classes: the die sized for a 50% core now that the kit's DRC asks for no
+gap between pads (record "Pad gap"), the output link with one multiplexer between ``out_ready``
+and each of its 20 registers, placed beside the ``out_ready`` pad and lagged to 3.45 ns at
+placement, buffers at the pin edge of memory inputs whose driver was more than 60 um away,
+clock leaves upsized by slew, and the ECO in rounds judged on parasitics extracted again after
+each reroute. The floorplan came out as derived::
+
+   die edge: 2320.0 um for the pads, 2438.9 um for a 50% core, 2440 um taken
+   core: (355.20 355.32) to (2084.64 2082.78), 1729.44 x 1727.46 um
+   utilization: 50.0% of the core (cells and macros), rows 1846724 um2
+
+Placement and the tree went as planned (lagged registers at 3.437 to 3.563 ns, mean 3.505 ns
+on placement parasitics; 240 memory input buffers; setup -0.090 ns after repair, hold cells
+0.16% of the cell area). Global route had no overflow, but setup read -4.258 ns there against
+-0.090 ns after the tree, and -10.560 ns on the routed wires::
+
+   global route   setup wns -4.258 tns -581.9, hold wns -1.391 tns -51.6
+   routed (slow)  setup wns -10.560 tns -645.0, hold wns 0.081 tns 0.0, slew misses 198
+
+The worst path ran from the match logic above window bank 0 into the window channel below it.
+A ``nand4_1`` at (1803.8, 793.8) um drove one load at (1801.0, 623.7) um, 170 um away in a
+straight line, but the bank blocks Metal1 to Metal4 and its supply runs upright on Metal4, so
+the route went round the bank's end, with 2.3 ns of slew at global route. The placement
+estimate takes such nets straight, so neither repair after the tree nor the placer saw them,
+and the flow had no repair between global route and the routed ECO. The same pattern gave the
+memory capacitance misses of window bank 0's outputs, whose loads sat in the channel.
+
+The ECO's first setup step reached -5.561 ns, and the run was stopped there. A trial on its
+global-route database repaired on the global routes' parasitics, legalized and routed again
+from scratch: -4.258 ns became -0.005 ns before the reroute and -0.348 ns (TNS -1.2) after two
+rounds, with no overflow. That went into the global-route stage (5a5f500), together with a
+buffer at the pin of every memory input whose net has any pin more than 60 um away (bank 1
+``A_DIN[26]`` had kept a driver beside the pin that also fed a load beyond the bank) and of
+every memory output with a load that far. Not reached in r09: detailed routing after the
+repair, the ECO rounds, the GDS and sign-off.

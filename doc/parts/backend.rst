@@ -11,9 +11,9 @@ stage          script                database           does
 ============== ===================== ================== ===========================================
 clock tree     ``flow/cts.tcl``      ``7_1_cts.odb``    core tree, memory taps, in_clk tree, test clock
 repair         ``flow/repair.tcl``   ``7_2_repair.odb`` design rules, setup, hold
-global route   ``flow/route.tcl``    ``8_1_grt.odb``    global route, antenna count
+global route   ``flow/route.tcl``    ``8_1_grt.odb``    global route, repair rounds, antenna count
 detailed route ``flow/route.tcl``    ``8_2_route.odb``  fill cells, detailed route, antenna rounds
-ECO            ``flow/eco.tcl``      ``9_eco.odb``      last setup, hold and slew misses
+ECO            ``flow/eco.sh``       ``9_eco.odb``      last setup, hold and slew misses, in rounds
 finish         ``flow/finish.tcl``   ``final.odb``      hand-off views, seal ring, fill, GDS
 ============== ===================== ================== ===========================================
 
@@ -42,17 +42,22 @@ memories' read paths use and their address paths afford.
 ``out_clk`` is forwarded straight from the pad's net over a line of strong buffers, one every
 400 um to the east pads, so that its 2 mm of wire loads neither the pad nor the trunk.
 
-The output link's registers are clocked late on purpose. ``out_clk`` leaves from the pad's
-net ahead of the core tree and ``out_ready`` arrives 4.5 ns after it, so with the registers
-at the tree's mean of about 3.1 ns the pad register's load select would miss setup by about
-0.6 ns. The clock tree stage takes them off their leaves in clusters of up to eight, feeds
-each cluster from an earlier net of its group's tree over a buffer, delay cells and a second
-buffer, and adds delay cells until each cluster's mean arrives at 3.85 ns on placement
-parasitics. After routing that gave 3.636 ns at most (late-derated), over the 3.5 ns insertion
-limit, and out_ready still missed setup by 0.318 ns (r08), so the two targets need a shallower
-load select in the output link. Their ``out_data`` budget has about 2 ns to spare, and the
-paths from them back into the compressor more. Sign-off lists them as registers clocked apart
-for pin timing.
+The output link's registers are clocked a little late on purpose. ``out_clk`` leaves from the
+pad's net ahead of the core tree and ``out_ready`` arrives 4.5 ns after it, so the registers
+that ``out_ready`` controls have about 1.5 ns after the input pad at the slow corner. Since
+r09 each of them takes ``out_ready`` through one multiplexer beside the pad (see the output
+link's design), and the lag only adds margin. The clock tree stage takes the output link's
+registers off their leaves in clusters of up to eight, feeds each cluster from an earlier net
+of its group's tree over a buffer, delay cells and a second buffer (``sg13g2_buf_8`` at the
+registers), and adds delay cells until each cluster's mean arrives at 3.45 ns on placement
+parasitics. Routed and late-derated that lands near 3.3 ns, under the 3.5 ns insertion
+limit (in r08, 3.85 ns here gave 3.636 ns). Their ``out_data`` budget has about 2 ns to spare,
+and the paths from them back into the compressor more. Sign-off lists them as registers
+clocked apart for pin timing.
+
+Leaf buffers whose clock pins pass 0.16 ns of slew at the slow corner on placement parasitics
+are swapped for the next stronger buffer after the tree is built. Sign-off holds clock pins to
+150 ps at the typical corner, and a leaf with a long branch missed that by 10 ps in r08.
 
 in_clk domain and test clocks
 -----------------------------
@@ -90,6 +95,12 @@ and hold repair then padded the test paths into the ``in_clk`` and ``ring_clk`` 
 over a nanosecond that sign-off, which times one corner at a time, does not ask for. Hold
 buffers are counted by area against the 8% limit.
 
+Before the rest of the repair, every memory pin that shares a net with a pin more than 60 um
+away gets a buffer of its own (``sg13g2_buf_4``) just outside the macro's pin edge. An input's
+long wire then ends at that buffer, and an output drives its far loads through it. In r08 the
+router's detours round the macros broke the memory inputs' 0.6 ns slew limit (1.94 ns at window
+bank 0), and the placement estimate, which takes every net straight, never showed them.
+
 Routing
 -------
 
@@ -101,6 +112,14 @@ their Activ and GatPoly carry the rows' share of the chip's density. Antenna dio
 (``sg13g2_antennanp``) go in after detailed routing with a ratio margin of 30%, with the fill
 cells taken out around each round. Diodes on global routes stopped the incremental reroute
 with GRT-0183 on this design.
+
+Timing is repaired on the global routes too. Nets that run round a macro, such as one from the
+match logic above window bank 0 into the window channel below it, are far longer routed than
+placed: r09 read -0.090 ns after the tree and -4.258 ns at global route. While setup misses by
+more than 0.05 ns, up to two rounds repair design rules and setup on the global routes'
+parasitics, legalize the placement and route again from scratch. An incremental reroute after
+setup repair stopped with GRT-0229 on this design, and a full global route takes about a
+minute.
 
 Fill, seal ring and GDS
 -----------------------
@@ -141,17 +160,27 @@ Hand-off views
 corner alone and writes its SPEF (``extract_parasitics`` with the platform's rules, scaled by
 11% each way as sign-off's extraction is, then ``write_spef``) and its Liberty model
 (``write_timing_model``). One session per corner is needed, because with several corners
-loaded every view gets the slow corner's delays.
+loaded every view gets the slow corner's delays. ``flow/handoff.tcl`` adds the typical corner's
+SPEF and Liberty model, the netlist without physical-only cells (``kilim.v``: no fill, I/O
+fillers, corners or bond pads) beside the one with every cell (``kilim_physical.v``), and the
+SDC of each mode, and the tester's chain file is written from ``kilim.v``. ``make readback``
+reads every view back with the tool that consumes it, one session per corner and mode.
 
 ECO
 ---
 
-``eco.tcl`` reads the routed database and, where a sign-off run has left them, sign-off's
-parasitics for both corners, otherwise the global routes. If setup, hold (with its margin) or
-slew still miss, it repairs them with the placed cells locked, so that only new and resized
-cells move, destroys the wires of every net whose pins changed or moved, routes those again
-incrementally and writes ``9_eco.odb``. With nothing to repair it writes the database as it
-was read.
+``flow/eco.sh`` runs the ECO in rounds. Each round extracts the routed database at the slow and
+the fast corner, each in a session of its own, and ``eco.tcl`` then repairs design rules and
+setup with the slow corner alone and hold with the fast corner alone. Drivers of remaining slew
+and capacitance misses are swapped for stronger cells or buffered at their pins, and clock
+leaves whose pins pass 0.185 ns at the slow corner get a stronger buffer. The placed cells are
+locked, so that only new and resized cells move, the wires of every net whose pins changed or
+moved are destroyed, and the design is routed again (with its antenna rounds) into
+``9_eco.odb``. That database is then extracted at the slow, typical and fast corners, and each
+corner is checked for slew, capacitance and fanout misses (pads' own pins and antenna diodes
+aside, as sign-off counts them) and, at the typical corner, for clock pins over 150 ps. A
+round follows while any miss is left, up to three. The r08 ECO judged its buffers on the wires
+as they were before, which is why 23 memory-pin slews stayed.
 
 Closure notes
 -------------
