@@ -242,6 +242,35 @@ What the bench does not check
 - The literal latency bound in general. It is checked on two tiles at the ports, and the
   compressor's own assertion covers the rest.
 
+Mutant survivors
+----------------
+
+The sign-off run's mutants item draws 30 mutants over the whole design and 20 in control logic.
+With the bench of f7e6062 it catches 26 of 30 (86.7%, 85% needed) and 16 of 20 in control (80%,
+70% needed, 2 more proved equivalent by the command), on the RTL after the output link change.
+The survivors are listed here, each with the weakness above that lets it through.
+
+========== =============================================== =========================================
+mutant     change                                          why the bench misses it
+========== =============================================== =========================================
+5 (all)    decoder queue tag bit 9 stuck at 1              settings of queue entries other than a
+                                                           tile's first word
+19 (all)   in_clk reset bypass select inverted             the in_clk domain's reset path in test
+                                                           mode
+27 (all)   window bank 0 busy for a probe's third word     window bank busy flags
+28 (all)   extension step condition stuck at 1             extension step position outside an
+                                                           extension
+97, 100    short-literal branch in the match logic         not analysed yet
+(control)
+108        compressor input take stuck at 1                not analysed yet
+(control)
+111        match epoch increment bit stuck at 1            not analysed yet
+(control)
+========== =============================================== =========================================
+
+No proof for the three that are argued equivalent (5, 19 and 28) can be handed to the command,
+which accepts only its own. They stay survivors, inside the four that the limit allows.
+
 RTL freeze
 ----------
 
@@ -249,4 +278,5 @@ The RTL is frozen at commit ``d3b271a``, the last change that the first full pas
 layout called for (the test-mode hold branches on the input link's pins). From there on an RTL
 change needs a reason from a sign-off report, a review row or a failing test, and the commit
 that makes it names that reason. The bench, coverage and mutants items stay in ``make test``
-for every landing.
+for every landing. One such change followed: the output link's ``out_ready`` path (design
+review DR-18, commit 08c699d), from the sign-off run's setup report of r08.
