@@ -161,10 +161,13 @@ foreach inst [list $west $east] place [list $east_place $west_place] {
   $inst setOrient [lindex $place 0]
   $inst setLocation [lindex $place 1] [lindex $place 2]
 }
-foreach inst [list [$block findInst IO_BOND_u_pad_in_ready] [$block findInst IO_BOND_u_pad_out_ready]] {
-  set location [$inst getLocation]
+set west_bond [$block findInst IO_BOND_u_pad_in_ready]
+set east_bond [$block findInst IO_BOND_u_pad_out_ready]
+set west_bond_place [$west_bond getLocation]
+set east_bond_place [$east_bond getLocation]
+foreach inst [list $west_bond $east_bond] place [list $east_bond_place $west_bond_place] {
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {[lindex $location 0] > 1000000 ? 70000 : 2390000}] [lindex $location 1]
+  $inst setLocation {*}$place
 }
 """
 
