@@ -152,3 +152,15 @@ check is still missing, the row says so.
        insertion limit. The protocol at the pins is unchanged.
      - Unit test ``run_out_link.sh`` and the bench on RTL (signoff bench 17 of 17), func setup
        at the slow corner and the insertion delay check in the next sign-off run.
+   * - DR-19
+     - serious
+     - Window bank 0's port a skipped its read whenever the probe's row was the row of the next
+       bank 0 write. Once all 512 words of a tile are written, that next write is the next
+       tile's word 0, which waits until the decision passes byte 2045, so a probe of candidates
+       0 to 3 near the tile's end compared against a stale word and missed a copy (bench:
+       "token 2044 at byte 2044 is literal 19, expected copy 4 at 2044").
+     - Post-freeze RTL change in ``compressor_match``: the skip applies only while the probe's
+       tile is not yet fully written.
+     - Bench run ``repeat`` with tiles whose bytes 2044 to 2047 repeat bytes 0 to 3, at depth 1
+       and 8: it fails on the RTL before the change and passes after, and every memory model's
+       same-word check stays clean in all 12 runs.

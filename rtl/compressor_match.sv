@@ -429,8 +429,11 @@ module compressor_match #(
   assign write_row = window_written[8:1];
   assign write_row_before = window_written[8:1] - 8'd1;
 
-  assign window0_a_en = probing && !(!window_written[0] && (odd_word ? probe_row == write_row_before
-                                                                     : probe_row == write_row));
+  // Once all 512 words of the probe's tile are written, the next write is the next tile's
+  // word 0, which waits until the decision passes byte 2045, so row 0 stays readable.
+  assign window0_a_en = probing && !(!written[9] && !window_written[0]
+                                     && (odd_word ? probe_row == write_row_before
+                                                  : probe_row == write_row));
   assign window0_a_addr = odd_word ? probe_next_row : probe_row;
   assign window1_a_en = probing && !(window_written[0] && probe_row == write_row);
   assign window1_a_addr = probe_row;

@@ -1068,12 +1068,34 @@ module kilim_tb;
     end
   endtask
 
+  // Noise whose bytes 2044 to 2047 repeat bytes 0 to 3, with no other position up to 2043
+  // sharing the hash of position 0, so the head candidate of 2044 is 0 and its probe reads
+  // window row 0 after the tile's last word is written
+  function automatic stream_c start_repeat_stream();
+    tile_c tile;
+    int h;
+    bit changed;
+    tile = noise_tile(random);
+    for (int i = 0; i < 4; i++) tile.b[2044 + i] = tile.b[i];
+    do begin
+      changed = 0;
+      h = compressor_model_c::hash(tile, 0);
+      for (int q = 1; q < 2042; q++) begin
+        if (compressor_model_c::hash(tile, q) == h) begin
+          tile.b[q + 2] = tile.b[q + 2] ^ 8'h5c;
+          changed = 1;
+        end
+      end
+    end while (changed);
+    return coded_stream(tile, random, "tile start repeated at 2044", 0, 0);
+  endfunction
+
   task automatic test_repeat();
     stream_c glyphs;
     stream_c noise;
     stream_c changed;
     tile_c tile;
-    watchdog_ns = 500_000;
+    watchdog_ns = 800_000;
     power_on();
     glyphs = glyph_stream(4, 0);
     noise = noise_stream(random, "noise");
@@ -1093,6 +1115,14 @@ module kilim_tb;
     void'(send(glyphs));
     void'(send(glyphs));
     wait_done(10_000);
+
+    // tile end against row 0, at depth 1 and 8
+    for (int depth = 1; depth <= 8; depth += 7) begin
+      ring_write(0, depth, 0);
+      wait_cycles(SETTING_CYCLES + 2);
+      for (int i = 0; i < 3; i++) void'(send(start_repeat_stream()));
+      wait_done(30_000);
+    end
   endtask
 
   task automatic check_drain(tile_record_c record);
