@@ -5,22 +5,24 @@
 # Needs BUILD_DIR, THREADS, SDC_FILE (the flow SDC) and FUNC_SDC_FILE. A
 # round repairs setup and design rules at the slow corner and hold at the
 # fast one, then every corner is extracted and checked for slew,
-# capacitance and fanout misses. Rounds repeat while misses remain, up to
-# eco_rounds; what is left after the last stands in the log and in
-# sign-off's electrical check.
+# capacitance and fanout misses, setup at the slow corner and hold at the
+# fast one. Rounds repeat while misses remain, up to eco_rounds; what is
+# left after the last stands in the log and in sign-off's reports. A later
+# round that stops keeps the database of the round before, which is
+# complete, since each step writes its database only at its end.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 openroad=(openroad -no_init -exit)
-eco_rounds=3
+eco_rounds=4
 
 extract() {
   VIEW_CORNER=$1 VIEW_INPUT=$2 SDC_FILE=$FUNC_SDC_FILE "${openroad[@]}" flow/finish.tcl
 }
 
 repair() {
-  ECO_INPUT=$1 ECO_STEP=setup "${openroad[@]}" flow/eco.tcl
-  ECO_INPUT=$1 ECO_STEP=hold "${openroad[@]}" flow/eco.tcl
+  ECO_INPUT=$1 ECO_STEP=setup "${openroad[@]}" flow/eco.tcl &&
+    ECO_INPUT=$1 ECO_STEP=hold "${openroad[@]}" flow/eco.tcl
 }
 
 # first round on the detailed route
@@ -35,9 +37,14 @@ for round in $(seq 1 $eco_rounds); do
     ECO_STEP=check ECO_CORNER=$corner "${openroad[@]}" flow/eco.tcl
     misses=$((misses + $(cat "$BUILD_DIR/9_eco_misses_$corner.txt")))
   done
-  echo "ECO round $round: $misses rule misses on the extracted reroute"
+  echo "ECO round $round: $misses misses on the extracted reroute"
   if [ "$misses" = 0 ] || [ "$round" = "$eco_rounds" ]; then
     break
   fi
-  repair 9_eco
+  cp "$BUILD_DIR/9_eco.odb" "$BUILD_DIR/9_eco_kept.odb"
+  if ! repair 9_eco; then
+    echo "ECO round $((round + 1)) stopped; the database of round $round stands"
+    cp "$BUILD_DIR/9_eco_kept.odb" "$BUILD_DIR/9_eco.odb"
+    break
+  fi
 done

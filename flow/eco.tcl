@@ -135,10 +135,19 @@ if {$step eq "check"} {
       }
     }
   }
-  note [format "rules after the ECO (%s): %d pin misses, %d clock pins over 150 ps" $corners \
-    $misses $clock_misses]
+  # Setup counts at the slow corner and hold at the fast one, as in the
+  # repair steps.
+  set slack_misses 0
+  set check [dict get {slow max typ "" fast min} $corners]
+  if {$check ne "" && [sta::time_sta_ui [sta::worst_slack_cmd $check]] < 0} {
+    set slack_misses 1
+  }
+  note [format "rules after the ECO (%s): %d pin misses, %d clock pins over 150 ps, %s" $corners \
+    $misses $clock_misses [expr {$check eq "" ? "slack not judged" :
+      [format "worst %s slack %.3f ns" [dict get {max setup min hold} $check] \
+        [sta::time_sta_ui [sta::worst_slack_cmd $check]]]}]]
   set file [open $build/9_eco_misses_$corners.txt w]
-  puts $file [expr {$misses + $clock_misses}]
+  puts $file [expr {$misses + $clock_misses + $slack_misses}]
   close $file
   close $report
   exit
@@ -235,7 +244,9 @@ if {$step eq "setup"} {
     }
   }
 
-  repair_timing -setup -setup_margin 0.02 -max_passes 2000
+  # Pin swaps are left out: on a rerouted database one stopped this stage
+  # with a segmentation fault in the global router's dirty-net list (r11).
+  repair_timing -setup -setup_margin 0.02 -max_passes 2000 -skip_pin_swap
   slacks "repaired (slow)"
 
   # Clock leaves whose pins pass leaf_slew_target on the routed wires get the
