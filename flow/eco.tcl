@@ -254,24 +254,41 @@ if {$step eq "setup"} {
   # typical slew, which sign-off holds to 150 ps.
   set leaf_slew_target 0.185
   set leaf_strength {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set drivers {}
+  set slow_pins [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin is_clock] && [get_property $pin slew_max] > $leaf_slew_target} {
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
-        lappend drivers [$driver getInst]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getNet] getFirstOutput] ne "NULL"} {
+        dict lappend slow_pins [[$iterm getNet] getName] $iterm
       }
     }
   }
+
+  # A leaf already on the strongest buffer has its slow pins moved behind a
+  # buffer of their own beside them. The tree builder ran one branch across
+  # the tile bank island in r11, and its far pins saw 284 ps at the typical
+  # corner on a detour round the banks.
   set swapped 0
-  foreach inst [lsort -unique $drivers] {
+  set split 0
+  dict for {net_name iterms} $slow_pins {
+    set inst [[[lindex $iterms 0] getNet] getFirstOutput]
+    set inst [$inst getInst]
     set index [lsearch -exact $leaf_strength [[$inst getMaster] getName]]
     if {$index >= 0 && $index < [llength $leaf_strength] - 1} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_strength [expr {$index + 1}]]]
       incr swapped
+      continue
     }
+    set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $net_name] \
+      -load_pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}] \
+      -location [list $x $y] -buffer_name eco_clock_$split
+    incr split
   }
-  note "clock leaves over [format %.3f $leaf_slew_target] ns: $swapped buffers swapped for stronger ones"
+  note "clock leaves over [format %.3f $leaf_slew_target] ns: $swapped buffers swapped for stronger ones,\
+ $split nets split"
 
   # The cells that the hold step must leave free to move go with the
   # database, and the nets that changed lose their wires here.

@@ -101,6 +101,15 @@ included.
      - 0
      - 0 router
      - 878,471 after repair
+   * - r11
+     - c00bdcd
+     - ECO round 3, stopped by a crash
+     - 47,601 (34,825)
+     - -0.527 / -5.2 at global route, -3.067 / -148.7 routed, -0.161 / -1.6 after ECO round 1
+     - +0.123 (slow, after round 1)
+     - 0
+     - 0 router, 0 antenna
+     - 882,308 after repair
 
 Records of r01 to r07 follow.
 
@@ -424,3 +433,52 @@ buffer at the pin of every memory input whose net has any pin more than 60 um aw
 ``A_DIN[26]`` had kept a driver beside the pin that also fed a load beyond the bank) and of
 every memory output with a load that far. Not reached in r09: detailed routing after the
 repair, the ECO rounds, the GDS and sign-off.
+
+r10 to r12: repair on global routes, the ECO in rounds
+=====================================================
+
+r10 ran the flow of 5a5f500 at four threads as a look-ahead and was stopped in detailed
+routing once r11 had caught up; its figures up to global route equal r11's. r12 (b432981) was
+stopped in the clock tree stage when a compressor bug was found (below). r11 ran the flow of
+c00bdcd as ``make signoff`` from a clean clone. Its ``checks-negative`` prerequisite would have
+failed on a pinout test that still held the 2,530 um die's bond pad coordinates (fixed in
+b432981), so its sign-off was never reached.
+
+The repair rounds on global routes worked as the trial on r09 said::
+
+   global route   setup wns -4.572 tns -379.0, hold wns -1.433 tns -53.6
+   repair round 0 setup wns -1.045 tns -23.1, hold wns -1.395 tns -50.9
+   repair round 1 setup wns -0.527 tns -5.2, hold wns -1.385 tns -52.1
+
+(hold here has both corners loaded, which mixes the test clocks' latencies; the ECO repairs
+hold with the fast corner alone). Detailed routing ended with 0 router and 0 antenna
+violations. The routed wires still read -3.067 ns at the slow corner, on the same net round
+window bank 0 that r09 showed: repair had put a buffer on the gate's input, but the
+``o21ai_1`` in the window channel now drove the long way back with 4.3 ns of slew. The ECO's
+rounds, each judged on the extracted reroute, then did what r08's single pass could not::
+
+   routed (slow)    setup wns -3.067 tns -148.7, hold wns 0.015 tns 0.0, slew misses 87
+   repaired (slow)  setup wns -1.939 tns -15.3, hold wns 0.015 tns 0.0, slew misses 58
+   rules after the ECO (slow): 3 pin misses, 0 clock pins over 150 ps
+   rules after the ECO (typ): 0 pin misses, 1 clock pins over 150 ps
+   rules after the ECO (fast): 0 pin misses, 0 clock pins over 150 ps
+   routed (slow)    setup wns -0.161 tns -1.6, hold wns 0.123 tns 0.0, slew misses 27
+   repaired (slow)  setup wns 0.026 tns 0.0, hold wns 0.123 tns 0.0, slew misses 26
+
+(the slow corner's slew misses count the pads' own pins, which sign-off holds to their tables).
+After round 2 no slew, capacitance or fanout miss was left at any corner and one clock pin
+stayed over 150 ps at the typical corner. Round 2's reroute left setup at -0.787 ns on window
+bank 1's ``B_ADDR[6]``, which the rounds did not look at, and round 3's setup repair stopped
+with a segmentation fault in the global router's dirty-net list during a pin swap. From
+6669d1c the rounds also repeat on setup slack at the slow corner and hold slack at the fast
+one, the ECO's setup repair makes no pin swaps, and a later round that stops leaves the last
+complete database.
+
+A trial that moved cells lying within 150 um of a memory's edge to its other edge when most
+of their nets' pins lay beyond it (108 cells) made global route worse (-3.206 ns before and
+-3.155 ns after the first repair round), and was dropped.
+
+While this ran, an exploration of the compressor for tests of the mutant survivors found
+that window bank 0 skipped the read of row 0 for a probe near a tile's end (design review
+DR-19), which missed copies the specification asks for. The fix (f811fbc) changes the
+netlist, so the flow's next run starts from synthesis.
