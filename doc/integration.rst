@@ -5,8 +5,8 @@ Integration notes
 kilim-HRE is a whole chip, so integration means the board, the tester and, once, the merge of
 the process monitor into its keep-out square. The pins and their protocols are specified in the
 interface document, and this note adds what the board designer, the test engineer and the
-layout integrator need on top. Figures from a layout name the run that made them. They come from
-run r08 and its sign-off run, and they will change with the next run.
+layout integrator need on top. Figures from a layout name the run that made them, r13 (one
+``make signoff`` from a clean clone of release 1.0) unless they say otherwise.
 
 Clocks
 ======
@@ -79,9 +79,8 @@ scan        ``in_data[7:0]`` in, ``out_data[7:0]`` test clock  8 ns in and out
             out
 =========== ==================================== =========== =================================
 
-Hold is 0 ns on every link (inputs may change at the clock edge). In r08, ``out_ready`` misses
-its setup at the slow corner by 0.318 ns (see Open items), and every other link meets its budget
-at all three corners.
+Hold is 0 ns on every link (inputs may change at the clock edge). In r13 every link meets its
+budget at all three corners.
 
 Power and supply
 ================
@@ -95,21 +94,22 @@ streams random-noise tiles through all three engines, and the shift one shifts a
 pattern through every chain at the 50 MHz test clock.
 
 =================== ================ ================ ====================================
-figure (r08)        func workload    shift workload   notes
+figure (r13)        func workload    shift workload   notes
 =================== ================ ================ ====================================
-total power         137.0 mW         29.2 mW          typical corner, no glitch power
-of which pads       57.5 mW          14.4 mW          the signal pads
-of which core       79.5 mW          14.8 mW          cells and memories, fed by VDD/VSS
-static drop, VDD    6.57 mV (0.55%)  1.24 mV (0.10%)  limit 1.6% (19.2 mV) at this power
-static drop, VSS    5.75 mV (0.48%)  1.07 mV (0.09%)  limit 1.6% (19.2 mV) at this power
+total power         137.3 mW         28.5 mW          typical corner, no glitch power
+of which pads       57.5 mW          14.0 mW          the signal pads
+of which core       79.8 mW          14.5 mW          cells and memories, fed by VDD/VSS
+static drop, VDD    5.74 mV (0.48%)  1.16 mV (0.10%)  limit 1.6% (19.2 mV) at this power
+static drop, VSS    4.92 mV (0.41%)  1.01 mV (0.08%)  limit 1.6% (19.2 mV) at this power
 =================== ================ ================ ====================================
 
 The limit is the specification's 2% (24 mV) at 1.25 times each workload's power, which is 1.6%
 at the simulated power. Sign-off feeds each rail at its four bond pads on TopMetal2 and leaves the
 pads' own current out, so the board's supply network and the package are not counted. The worst
-node of both rails lies near the die centre, next to the rotator's tile banks (VDD at
-(1309.2, 1304.6) um in the functional workload). ``scripts/ir_report.py`` prints these figures
-and draws a drop map of each workload from the sign-off output.
+nodes lie near the die centre, south of the rotator's tile banks (VDD at (1112.9, 850.0) um and
+VSS at (1105.2, 1051.2) um, both on Metal1, in the functional workload). ``scripts/ir_report.py``
+prints these figures and draws a drop map of each workload from the sign-off output (``make
+signoff`` writes them to ``build/signoff/ir_report``; r13's are in ``runs/pictures``).
 
 Test
 ====
@@ -126,16 +126,18 @@ The flops form eight scan chains in four shift groups, two chains a group. Chain
 ``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 7). In shift, the groups are clocked on
 staggered test-clock cycles in the order 0, 1, 2, 3, so each chain moves one bit every four
 cycles and no edge clocks more than about 25% of the flops. With the test clock stopped low while
-``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r08 the chains hold
-861 and 7 x 860 flops, with a lockup latch on chains 0 and 6. The memories are disabled while
+``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r13 the chains hold
+7 x 861 and 860 flops. The memories are disabled while
 ``scan_en`` is 1, and every scan pin has 8 ns at the test clock.
 
 The chain and group definition for the tester is written by ``scripts/scan_definition.py`` from a
 netlist. ``make scan-check`` writes ``build/kilim/scan/chains.txt`` from the placed database. For
 the tester it is written from the hand-off netlist (``build/kilim/kilim.v``) so that it names the
-final cells. On r08's netlist the script traced all eight chains to their ports. The file gives
-the test clock, the pin values of each mode, each group's gate and shift cycle, and each chain's
-cells in order from its scan input. The scan document describes the format (Chain definition for
+final cells (``make views`` writes it as ``build/kilim/kilim_chains.txt``), and the own checks'
+scan shift simulation reads that file. On r13's netlist the script traced all eight chains to
+their ports. The file gives the test clock, the pin values of each mode, the cycles per shift, the
+test-mode entry sequence, each group's gate, enable and shift cycle, and each chain's cells and
+lockup latches in order from its scan input. The scan document describes the format (Chain definition for
 the tester).
 
 Process monitor keep-out
@@ -144,17 +146,17 @@ Process monitor keep-out
 The ring-oscillator process monitor of the previous part goes into a square at the south-west
 corner of the core, a fifth of the core edge on a side. The square is stored in the database as
 the block's string property ``keep_out`` (x0 y0 x1 y1 in um, die coordinates), and the figures
-below are read from it. The die size may change in the next run, so they must be read again from
-the new database before the merge.
+below are read from it. They are set by the floorplan's derivation, so they must be read again
+from the final database of any later run before the merge.
 
 ================ ============================ ==========
 figure           value                        run
 ================ ============================ ==========
-die              (0, 0) to (2530.00, 2530.00) r08
-core             (355.20, 355.32) to          r08
-                 (2174.88, 2173.50)
-keep-out square  (355.20, 355.32) to          r08
-                 (721.86, 721.98), 366.66 um
+die              (0, 0) to (2440.00, 2440.00) r13
+core             (355.20, 355.32) to          r13
+                 (2084.64, 2082.78)
+keep-out square  (355.20, 355.32) to          r13
+                 (702.96, 703.08), 347.76 um
                  on a side
 ================ ============================ ==========
 
@@ -168,8 +170,8 @@ grid's VDD and VSS straps: vertical TopMetal1 straps 4 um wide and horizontal To
 5 um wide, each a VDD and VSS pair every 75.6 um, joined by TopVia2 where they cross. Every
 layer up to Metal5 and TopVia1 is free, and so is TopMetal1 between the straps. The monitor's layout must
 keep the kit's spacing to the straps, and must meet the density rules on its own, because the
-square carries no fill (in r08 the Metal2 density window that overlaps the square was the one
-window under the minimum).
+square carries no fill (in r13 the Metal2 density window from (400, 400) to (1200, 1200), which
+overlaps the square, is the one window under the minimum).
 
 The merge is done on the final GDS with KLayout. The monitor's cell is placed with its origin at
 the square's lower-left corner, and its supply connects to the TopMetal1 straps above it through
@@ -234,34 +236,12 @@ source latency.
 
 Two kinds of net are left without parasitics, and the read-back allows them: each port's net,
 which runs from the pad to its bond pad inside the two cells (50 nets), and a net whose driver has
-no load. On r08 the second kind is 107 unused memory outputs and one clock-tree leaf buffer
-whose net has no sink (``clkbuf_leaf_217_u_test_clock_ctrl_g_group1_u_gate_u_icg_buffer_net``).
+no load, such as the unused memory outputs.
 
 Open items
 ==========
 
-The chip is not signed off. The items below stand in the project's pending list with their
-figures, all from r08:
-
-================================ ================================================================
-item                             state in r08
-================================ ================================================================
-``out_ready`` setup, slow corner -0.318 ns on 19 endpoints into the output link's registers;
-                                 the load-select logic behind the pad needs to be shallower
-insertion delay                  3.636 ns against 3.5 ns at the output link's 37 registers, which
-                                 are clocked late for ``out_ready``
-slew at memory inputs            23 pins over the limit at the slow corner (worst 1.94 ns against
-                                 0.595 ns), 12 at typical, 8 at fast, in every mode
-clock slew, typical corner       160.4 ps against 150 ps at 2 of 6,885 clock pins
-Metal2 density                   24.37% against 25% in the window beside the keep-out; the fill
-                                 has been changed but no sign-off run has read it yet
-mutants                          24 of 30 caught (80%) against 85%; no survivor changes a pin that
-                                 the specification defines
-signal layers                    the routing check counts the bond pads on TopMetal2 as routing;
-                                 no signal wire is above Metal5 (own check)
-================================ ================================================================
-
-The Liberty models of r08's slow and fast corners relate the ``out_clk`` pin's arcs to
-``out_clk`` itself, and a Liberty reader drops them, so those two models have no delay from
-``core_clk`` to ``out_clk``. The typical model written by the hand-off script has that delay, and
-the slow and fast models need the same step in the next run.
+The chip is not signed off. One item stands in the project's pending list, from r13: Metal2
+density is 22.29% against 25% in the 800 um window from (400, 400) to (1200, 1200), which holds
+the keep-out square and all of tile bank 2, so the rest of the window would need 32% of Metal2.
+Every other sign-off and own check passed in that run.

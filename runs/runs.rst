@@ -110,6 +110,15 @@ included.
      - 0
      - 0 router, 0 antenna
      - 882,308 after repair
+   * - r13
+     - 446582b
+     - ``make signoff`` from a clean clone: GDS and sign-off in full
+     - 47,432 (34,574)
+     - +0.041 / 0 (sign-off, func); shift and capture +1.893 / 0
+     - +0.016 at the fast corner, every mode
+     - 0
+     - 0 router, 0 antenna; deck: 1 (Metal2 density)
+     - 884,340 final
 
 Records of r01 to r07 follow.
 
@@ -482,3 +491,82 @@ While this ran, an exploration of the compressor for tests of the mutant survivo
 that window bank 0 skipped the read of row 0 for a probe near a tile's end (design review
 DR-19), which missed copies the specification asks for. The fix (f811fbc) changes the
 netlist, so the flow's next run starts from synthesis.
+
+r13: one ``make signoff`` from a clean clone
+===========================================
+
+Commit 446582b was cloned afresh and ``make signoff`` ran once at eight threads: the flow from
+synthesis to the filled GDS and the hand-off views (56 minutes), the pad table, the read-back
+of every view, the scan and own-check prerequisites, then ``signoff run signoff/kilim.toml
+--record``, the shift workload's power and IR drop, the IR reports and the own checks. It
+carries the compressor fix (DR-19), the ECO rounds on setup and hold slack, and the clock-leaf
+split. Global route had no overflow, and its two repair rounds took setup from -1.019 to
+-0.293 ns. Detailed routing and the ECO reroutes ended with no router and no antenna
+violation. Two ECO rounds, each judged on the extracted reroute, left no slew, capacitance or
+fanout miss at any corner::
+
+   routed (slow)    setup wns -1.427 tns -19.7, hold wns 0.024 tns 0.0, slew misses 38
+   repaired (slow)  setup wns 0.033 tns 0.0, hold wns 0.024 tns 0.0, slew misses 32
+   clock leaves over 0.185 ns: 0 buffers swapped for stronger ones, 2 nets split
+   rules after the ECO (slow): 12 pin misses, 0 clock pins over 150 ps, worst setup slack -0.030 ns
+   ECO round 1: 17 misses on the extracted reroute
+   rules after the ECO (slow): 0 pin misses, 0 clock pins over 150 ps, worst setup slack 0.057 ns
+   rules after the ECO (typ): 0 pin misses, 0 clock pins over 150 ps, slack not judged
+   rules after the ECO (fast): 0 pin misses, 0 clock pins over 150 ps, worst hold slack 0.029 ns
+   ECO round 2: 0 misses on the extracted reroute
+
+(the slow corner's slew misses in the ECO's own lines count the pads' pins, which sign-off
+holds to their tables). The sign-off verdict::
+
+   FAIL  drc          3 of 4 items passed, 3106 s
+           fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio
+           for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 800.00) in kilim
+   SIGNOFF FAIL kilim (not signed off): 28 passed; failed: drc; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+Worst slack by mode and corner (ns), from sign-off's reports, with TNS 0 everywhere:
+
+======= ========= ========= ========= ========= ========= =========
+mode    setup     setup     setup     hold      hold      hold
+        slow      typical   fast      slow      typical   fast
+======= ========= ========= ========= ========= ========= =========
+func    +0.041    +1.949    +2.697    +0.074    +0.049    +0.016
+shift   +1.893    +5.466    +7.247    +0.156    +0.088    +0.016
+capture +1.893    +5.466    +7.247    +0.074    +0.049    +0.016
+======= ========= ========= ========= ========= ========= =========
+
+The worst setup path at the slow corner runs in func from ``u_compressor.u_match.confirmed[4]``
+to ``u_compressor.buffer_words[48]``, and in shift and capture from the output link's pad
+register ``pad_word[0]`` to ``out_data[2]``. The worst hold path at the fast corner, in every
+mode, runs from ``u_compressor.u_match.read_valid`` to ``u_compressor.u_match.issue_mode[1]``.
+``out_ready`` no longer limits anything: its paths are not among the worst.
+
+========================== ================== ===================================
+class of r08 miss          r08                r13
+========================== ================== ===================================
+func setup, slow           -0.318 ns, TNS -3.56 +0.041 ns, TNS 0
+insertion delay (own)      3.636 ns           see the own checks below
+memory-pin slew            23 pins, worst      none over the limit at any corner
+                           1.939 ns
+clock-pin slew, typical    160.4 ps            112.6 ps (limit 150)
+Metal2 density             24.37%, window      22.29%, window (400, 400) to
+                           (400, 400)          (1200, 1200)
+mutants                    24 of 30            26 of 30, control 16 of 20
+hold, fast                 +0.006 ns           +0.016 ns
+========================== ================== ===================================
+
+Every other check passed in the same run: gatesim (24 of 24), rtl (7 of 7), equiv (6 of 6),
+crossings, LVS (27 of 27), antenna, routing, placement, grid, IR drop (func workload 0.48%,
+limit 1.6%), power (137.3 mW), coverage and the goals (noise tile 2,056 cycles, die area
+5,953,600 um2). The one miss is Metal2 density in the 800 um window at (400, 400): 22.29%
+against 25%, 17,350 um2 short. That window holds the process-monitor keep-out (91,809 um2,
+where nothing but the top-metal straps may go) and all of tile bank 2 (49,600 um2, a black box
+to the deck), so the rest of it would need 32% of Metal2, and the routed rows there reach
+28.6% with the dense fill near the keep-out. The 2,530 um die of r08 put no memory in that
+window. A fix moves the tile bank island's lower row clear of it or lays Metal2 straps over
+the rows near the keep-out; it needs a floorplan change and a run from the floorplan, which
+did not fit in this session. The same window failed in r11's sign-off (22.25%), where the
+global GatPoly density also came out at 14.999% against 15% (r13: 15.02%).
+
+.. image:: pictures/r13_final.png
+   :width: 500

@@ -173,14 +173,26 @@ ECO
 the fast corner, each in a session of its own, and ``eco.tcl`` then repairs design rules and
 setup with the slow corner alone and hold with the fast corner alone. Drivers of remaining slew
 and capacitance misses are swapped for stronger cells or buffered at their pins, and clock
-leaves whose pins pass 0.185 ns at the slow corner get a stronger buffer. The placed cells are
+leaves whose pins pass 0.185 ns at the slow corner get a stronger buffer, or, on the strongest
+buffer already, a buffer of their own beside those pins (a branch of the tree builder crossed
+the tile bank island in r11, and its far flop saw 284 ps at the typical corner). Setup repair
+makes no pin swaps here. The placed cells are
 locked, so that only new and resized cells move, the wires of every net whose pins changed or
 moved are destroyed, and the design is routed again (with its antenna rounds) into
 ``9_eco.odb``. That database is then extracted at the slow, typical and fast corners, and each
 corner is checked for slew, capacitance and fanout misses (pads' own pins and antenna diodes
-aside, as sign-off counts them) and, at the typical corner, for clock pins over 150 ps. A
-round follows while any miss is left, up to three. The r08 ECO judged its buffers on the wires
-as they were before, which is why 23 memory-pin slews stayed.
+aside, as sign-off counts them), at the typical corner for clock pins over 150 ps, at the slow
+corner for setup and at the fast corner for hold. A round follows while any miss is left, up to
+four. The r08 ECO judged its buffers on the wires as they were before, which is why 23
+memory-pin slews stayed.
+
+Setup repair in a later round can stop with a segmentation fault in the global router's
+dirty-net list (``grt::GlobalRouter::addDirtyNet``, reached from ``dbInst::swapMaster``), on a
+database that the hold step of an earlier round has rerouted. It happened in r11's third round,
+and on the same database with the guides cleared, with the fill left in and with a fresh global
+route first (which makes the resizer take the global routes as parasitics instead). A round
+that stops so leaves the database of the round before, which is complete, and the stage goes
+on. In r13 two rounds ended with no miss and no such stop.
 
 Closure notes
 -------------

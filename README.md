@@ -8,70 +8,103 @@ the compressor codes the rotated tile again for the output link. A daisy-chained
 sets rotation and chain depth and reads status. The chip has nine SRAMs, 64 pads and four
 staggered scan shift groups.
 
-![Routed layout with its fill cells, run r08](runs/pictures/r08_final.png)
+<img src="runs/pictures/r13_final.png" alt="Routed and filled layout of run r13" width="420">
+
+**Release 1.0 is commit 446582b.** `make signoff` ran once from a clean clone of it (run r13)
+and gave `SIGNOFF FAIL` on one item: Metal2 density 22.29% against 25% in one 800 um window
+beside the process-monitor keep-out. Every other sign-off check (28) and every own check (9)
+passed in that run. The design is therefore not signed off; the deliverables below are built
+from that run's routed database, and the miss stands in `signoff/pending`.
 
 ## Targets and results
 
-Every figure names the run that made it (records in `runs/runs.rst`). Timing figures come from
-`signoff`, which extracts the routed layout and times each mode and corner in a session of its
-own.
+Every figure names the run that made it (records in `runs/runs.rst`, main sign-off figures in
+`runs/signoff.csv`). r13 is one `make signoff` from a clean clone of commit 446582b: the flow
+from synthesis to the filled GDS and the hand-off views, then `signoff` in full, the shift
+workload's power and IR drop, and the own checks. Timing figures come from `signoff`, which
+extracts the routed layout and times each mode and corner in a session of its own.
 
-| target | specification | result | run, commit |
+| target | specification | result | run |
 |---|---|---|---|
-| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r08, f7fef92 |
-| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r08 |
-| testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r08 |
-| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 (12 runs on each netlist) with the bench of 2b1b25a; the earlier bench failed the capture run on the final netlist | r08 netlists |
-| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 (with the two registers that synthesis renames named in `signoff/kilim.toml`) | r08 netlists, cf989b6 |
-| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, listed); control 17 of 20 (85%) | r08 |
-| instances | about 31,000 (ceiling 62,000) | 47,659 synthesized, 34,872 without synthesis buffers; 50,157 placed | r08 |
-| die and core | square core, pad-bound | die 2,530 x 2,530 um (6.40 mm2), core 1,819.7 x 1,818.2 um (3.31 mm2) | r08 |
-| starting utilization | about 50% | 45.2% (cells and memories) | r08 |
-| func setup, slow | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS -0.318 ns, TNS -3.56 ns (19 endpoints, all out_ready into the output link) | r08 |
-| func setup, typical and fast | met | +1.571 ns, +2.470 ns | r08 |
-| shift and capture setup | 20 ns test clock | +2.382 ns slow, +5.576 typical, +7.306 fast | r08 |
-| hold, every mode | met at every corner | func +0.107 / +0.057 / +0.006 ns (slow, typical, fast); shift +0.179 / +0.066 / +0.006; capture +0.107 / +0.057 / +0.006 | r08 |
-| insertion delay | at most 3.5 ns from the pad, slow | 3.636 ns at the output link's lagged registers (late-derated), 2.889 ns at every other clock pin; miss listed | r08, own check |
-| hold buffers | under 8% of cell area | 0.19% (102 cells) | r08, own check |
-| shift groups | no edge over 30% of flops | 25.0% (1,720 or 1,721 flops a group) | r08, own check |
-| scan chains | eight, lengths within 2% | 861 and 7 x 860 flops, 0.12% apart, 2 lockup latches | r08, own check |
-| global route overflow | none | 0 | r08 |
-| router and antenna violations | none | 0 and 0 | r08 |
-| DRC | clean | one marker: Metal2 density 24.37% in the 800 um window at (400, 400) beside the keep-out, against 25% (GDS streamed with an intermediate fill); the committed fill gives 0 density markers on the same DEF in the kit's density deck run alone; pad-to-bond-pad markers inside the kit's cells are not counted | r08 |
-| LVS | clean | clean (memories and pads as black boxes) | r08 |
-| IR drop, func workload | at most 1.6% | VDD 0.55%, VSS 0.48% (fed at the supply pads) | r08 |
-| IR drop, shift workload | at most 1.6% | VDD 0.10%, VSS 0.09% | r08 |
-| power | reported | func workload 137 mW (57 mW of it in the output pads in r07), shift workload 29.2 mW | r08 |
-
-The design is not signed off. The items that fail stand in `signoff/pending` with their
-figures and causes.
+| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r13 |
+| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r13 |
+| testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r13 |
+| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r13 |
+| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r13 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r13 |
+| instances | about 31,000 (ceiling 62,000) | 47,432 synthesized, 34,574 logic cells; 50,693 placed | r13 |
+| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r13 |
+| starting utilization | 50% | 50.0% (cells and memories) | r13 |
+| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.041 ns slow, +1.949 typical, +2.697 fast; TNS 0 | r13 |
+| shift and capture setup | 20 ns test clock | +1.893 ns slow, +5.466 typical, +7.247 fast; TNS 0 | r13 |
+| hold, every mode | met at every corner | func +0.074 / +0.049 / +0.016 ns (slow, typical, fast); shift +0.156 / +0.088 / +0.016; capture +0.074 / +0.049 / +0.016 | r13 |
+| insertion delay | at most 3.5 ns from the pad, slow | 3.204 ns at most (late-derated, own check), mean 2.535 ns | r13 |
+| clock-pin slew | at most 150 ps at the typical corner | 112.6 ps | r13 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (the 24 pads facing the board held to their tables) | r13 |
+| hold buffers | under 8% of cell area | 0.19% (105 cells) | r13, own check |
+| shift groups | no edge over 30% of flops | 25.0% | r13, own check |
+| scan chains | eight, lengths within 2% | 7 x 861 and 860 flops, 0.12% apart | r13, own check |
+| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r13, own check |
+| global route overflow | none | 0 | r13 |
+| router and antenna violations | none | 0 and 0 | r13 |
+| DRC | clean | 1 marker: Metal2 density 22.29% against 25% in the window (400, 400) to (1200, 1200); open | r13 |
+| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r13 |
+| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.48%, VSS 0.41% | r13 |
+| IR drop, shift workload | as above | VDD 0.10%, VSS 0.08% | r13 |
+| power | reported | func workload 137.3 mW (57.5 mW of it in the pads), shift workload 28.5 mW | r13 |
 
 ## RTL freeze
 
-The RTL is frozen at commit d3b271a (see the specification, RTL freeze). Later RTL changes need
-a reason from a sign-off report, a review row or a failing test.
+The RTL is frozen at commit d3b271a (see the specification, RTL freeze). Two changes followed,
+each with its reason: the output link's `out_ready` path (design review DR-18, from r08's setup
+report) and window bank 0's read near a tile's end (DR-19, from a failing bench case).
 
 ## What is closed and what is open
 
 Closed: specification, interface and review table (`doc/`), reference model, RTL of every unit
-at full size with all nine memories and 64 pads, the top-level testbench (all 12 runs pass,
-coverage passes), constraints for func, shift and capture, and the whole flow from synthesis
-to the filled GDS with its seal ring: floorplan with the pad ring and the process-monitor
-keep-out, scan replacement, power grid, placement, the DFT stage (four shift groups, eight
-chains), clock trees, repair, routing, ECO, fill and hand-off views.
+at full size with all nine memories and 64 pads, the top-level testbench (12 runs, coverage,
+mutants), constraints for func, shift and capture, and the whole flow from synthesis to the
+filled GDS with its seal ring and the hand-off views. In r13 sign-off passed gatesim, rtl,
+equiv, crossings, slack at every mode and corner, clocks, electrical, LVS, antenna, routing,
+IR drop and power for both workloads, and the goals; the own checks passed (reset simulation,
+insertion delay, hold buffers, shift groups, chains and the shift simulation through every
+chain, keep-out by net and layer on the filled GDS, TopMetal2 spacing, floorplan targets,
+signal layers, and the pinout against the interface document).
 
-Open (each stands in `signoff/pending` with its figure):
-- out_ready's setup at the slow corner, -0.318 ns on 19 endpoints. The output link's registers
-  are already clocked past the 3.5 ns insertion limit (3.636 ns late-derated, the own
-  insertion check's miss) for it; the load-select logic behind the pad needs to be shallower.
-- slew at 23 memory input pins at the slow corner (worst 1.94 ns against 0.595 ns), and at two
-  clock pins at the typical corner (160 ps against 150 ps).
-- Metal2 density beside the keep-out in r08's GDS (24.37% against 25%), fixed in the fill but
-  not yet read by a sign-off run.
-- mutants 24 of 30 (80% against 85%); no survivor changes a pin that the specification
-  defines.
-- the chip's pins on TopMetal2 bond pads, which the routing check counts as routing above
-  Metal5 (a `tool:` row).
+Open (in `signoff/pending`):
+- Metal2 density in the 800 um window (400, 400) to (1200, 1200): 22.29% against 25%. The
+  window holds the keep-out, where no fill may go, and all of tile bank 2, so the rest of it
+  would need 32%. A fix moves the tile bank island's lower row clear of that window; it needs a
+  run from the floorplan (run record r13).
+
+Known weaknesses: four mutants survive in the whole draw and four in the control draw, with the
+reasons in the verification document (Mutant survivors); the ECO's setup repair in a later
+round can stop with a segmentation fault in the global router (seen in r11, handled by keeping
+the round before); the own insertion-delay check reads rising edges with the late derate.
+
+## Hand-off
+
+Every deliverable is built by `make` from committed files into `build/kilim`; the repository
+holds only the generators, short excerpts and pictures.
+
+| deliverable | make target | file | read back by |
+|---|---|---|---|
+| filled GDS with seal ring | `finish` | `final.gds` | KLayout (`scripts/readback_gds.py`: top cell, size against the LEF, layers), and sign-off's DRC and LVS |
+| LEF of the chip | `finish` | `kilim.lef` | OpenROAD (`flow/readback.tcl`) |
+| netlist, with physical-only cells | `views` | `kilim_physical.v` | counted against `kilim.v` |
+| netlist, without physical-only cells | `views` | `kilim.v` (and `final.v`, fill left out) | OpenROAD with Liberty, SPEF and SDC; sign-off's gate-level simulation, rtl and equiv read `final.v` |
+| Liberty per corner | `views` | `kilim_slow.lib`, `kilim_typ.lib`, `kilim_fast.lib` | OpenROAD, which times the ports with them |
+| SPEF per corner | `views` | `kilim_slow.spef`, `kilim_typ.spef`, `kilim_fast.spef` | OpenROAD (every routed driver annotated) |
+| SDC per mode | `views` | `kilim_func.sdc`, `kilim_shift.sdc`, `kilim_capture.sdc` | OpenROAD, one session per corner and mode |
+| pinout | `pinout` | `kilim_pinout.txt` | own check against the interface document (Pinout) |
+| chains and shift groups for the tester | `views` | `kilim_chains.txt` | the scan shift simulation of the own checks |
+| IR reports and drop maps | `signoff` | `build/signoff/ir_report/` | `scripts/ir_report.py` from sign-off's power and IR results |
+
+`make readback` reads every view back (nine OpenROAD sessions, one per corner and mode, then
+the GDS). Physical-only cells are the core fill, I/O fillers, corner cells and bond pads;
+antenna diodes stay in `kilim.v`, because they load their nets and the SPEF names their pins.
+The integration notes (`doc/integration.rst`) give the clocks, resets, board timing, power,
+test modes and the process-monitor keep-out.
 
 ## Tools
 
@@ -82,41 +115,50 @@ sign-off: only its SIGNOFF PASS is signed off. Where `signoff` cannot judge an i
 design, the pending row's reason starts with `tool:`, and the smallest own check that stands
 in is named there.
 
+Signal routing on Metal1 to Metal5 is measured by the project's own check
+`scripts/check_routing_layers.tcl` (in `make check` on the placed database and in the own
+checks on the final one), not by `signoff`: the chip's ports are the kit's bond pads on
+TopMetal2, and the sign-off routing check counts ports. The locked limits leave that limit to
+the own check.
+
 ## Use
 
 The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs the
 function checks of `signoff` (lock, design, bench, coverage, mutants), the model and unit
-tests, the flow from synthesis through detailed placement, the floorplan and scan checks and
-their negative cases, an early sign-off of the placed database, the scan shift simulation and
-the own sign-off checks on made-up inputs, and ends with a line `N passed, M failed`. It takes
-about 18 minutes at 8 threads.
+tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
+scan checks and their negative cases, an early sign-off of the placed database, the scan shift
+simulation and the own sign-off checks on made-up inputs, and ends with a line
+`N passed, M failed`. It takes about 20 minutes at 8 threads.
 
 | command | does |
 |---|---|
 | `make place` | synthesis through detailed placement, into `build/kilim` |
 | `make placed-timing placed-modes picture` | placed timing per group and per mode, layout picture |
-| `make check` | floorplan and scan targets on the placed database |
+| `make check` | floorplan, routing-layer and scan targets on the placed database |
 | `make scan-check` | shift groups, chain definition for the tester, scan shift simulation |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts repair global-route detail-route eco finish views` | clock tree to the filled GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty per corner) |
+| `make cts repair global-route detail-route eco finish views` | clock tree to the filled GDS and the hand-off views |
+| `make pinout readback` | the pad table, and every view read back |
 | `make own-checks` | the own sign-off checks on the final views |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff` in full, the shift workload's power and IR drop, and the own checks (about 3 hours) |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), the shift workload's power and IR drop with the IR reports, and the own checks (about 2 hours at 8 threads) |
 | `make test` | the CI items |
 
 A stage is rerun only when the content of its inputs changes. `THREADS` (default 8) is passed
 to every tool. The chip is flat, one level, so flat timing across a hierarchy does not apply.
+The routed layout picture is drawn from the final DEF with
+`klayout -zz -r flow/picture.py -rd def=build/kilim/final.def -rd png=FILE`.
 
 ## Layout of the repository
 
 | folder | holds |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; memories, clock gates, clock muxes and synchronizers behind wrappers |
-| `tb/` | top-level testbench and our own SRAM models, which fail on a same-word access |
+| `tb/` | top-level testbench and our own SRAM models, which fail on a same-word access and on an enable in scan shift |
 | `model/` | Python reference model of the token format, decoder, rotator and compressor |
 | `tests/` | model tests, unit tests, scan and own-check tests, and the project's own cases |
 | `constraints/` | SDC for func, shift and capture, and the flow's SDC |
 | `flow/` | synthesis settings and our own OpenROAD stages |
-| `scripts/` | floorplan, scan, own sign-off checks and CI scripts |
+| `scripts/` | floorplan, scan, routing-layer, pinout and own sign-off checks, IR reports and CI scripts |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the run table and records |
+| `runs/` | the run table and records, sign-off figures and pictures |
