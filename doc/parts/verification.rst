@@ -246,30 +246,36 @@ Mutant survivors
 ----------------
 
 The sign-off run's mutants item draws 30 mutants over the whole design and 20 in control logic.
-With the bench of f7e6062 it catches 26 of 30 (86.7%, 85% needed) and 16 of 20 in control (80%,
-70% needed, 2 more proved equivalent by the command), on the RTL after the output link change.
-The survivors are listed here, each with the weakness above that lets it through.
+In r13 (the bench and RTL of release 1.0) it catches 26 of 30 (86.7%, 85% needed) and 16 of 20
+in control (80%, 70% needed, 2 more proved equivalent by the command). The survivors are listed
+here, each with the reason the bench cannot see it.
 
 ========== =============================================== =========================================
 mutant     change                                          why the bench misses it
 ========== =============================================== =========================================
-5 (all)    decoder queue tag bit 9 stuck at 1              settings of queue entries other than a
-                                                           tile's first word
-19 (all)   in_clk reset bypass select inverted             the in_clk domain's reset path in test
-                                                           mode
-27 (all)   window bank 0 busy for a probe's third word     window bank busy flags
-28 (all)   extension step condition stuck at 1             extension step position outside an
-                                                           extension
-97, 100    short-literal branch in the match logic         not analysed yet
-(control)
-108        compressor input take stuck at 1                not analysed yet
-(control)
-111        match epoch increment bit stuck at 1            not analysed yet
-(control)
+5 (all)    decoder queue tag bit 9 stuck at 1              a tile's first word always sits in entry
+                                                           0, so entry 1's tag is never read
+19 (all)   in_clk reset bypass select inverted             ``in_ready`` waits for the core-running
+                                                           synchronizer either way; only the
+                                                           release's metastability guard is lost
+27 (all)   window bank 0 busy for a probe's third word     a bank 0 write waits one cycle, and
+                                                           every compare stays exact
+28 (all)   extension step condition stuck at 1             every extension reloads the step
+                                                           registers, and a step adds 0 lanes then
+97         short-literal branch value stuck at 1           that branch emits no token, so the
+(control)                                                  literal flag is never used
+100        constant bit in the retry branch                the retry branch was never reached in
+(control)                                                  the 12 runs or 320 exploration tiles
+108        compressor input take stuck at 1                the slot written without a take holds a
+(control)                                                  word that is never read again
+111        match epoch increment bit stuck at 1            successive epochs still differ, and only
+(control)                                                  the current and previous one are seen
 ========== =============================================== =========================================
 
-No proof for the three that are argued equivalent (5, 19 and 28) can be handed to the command,
-which accepts only its own. They stay survivors, inside the four that the limit allows.
+These arguments come from reading the RTL and from simulation (the 12 runs and an exploration of
+320 tiles at random depths and ``out_ready`` patterns, which found the window bank 0 fault of
+design review DR-19), not from a proof. No proof of equivalence can be handed to the command, which accepts only its own. They stay
+survivors, inside the four that each limit allows.
 
 RTL freeze
 ----------
