@@ -153,12 +153,13 @@ log(f"keep-outs from {top.child_instances()} instances")
 # Fill
 #
 # Patterns follow the kit's filler rules. Activ squares of 3.4 um sit on a
-# 5 um grid, each crossed by a GatPoly bar that overhangs it by 0.18 um
-# (GFil.j). Activ alone would leave GatPoly under its global 15%, so the
-# free front-end area is cut into 40 um squares, and one square in four
-# takes GatPoly bars alone, at a density of about half. With the wide fill
-# cells in the rows this gave Activ 36% and GatPoly 16% of the die, against
-# minimums of 35% and 15%.
+# 5 um grid, each crossed by a GatPoly bar 2 um tall that overhangs it by
+# 0.18 um (GFil.j). Activ alone would leave GatPoly under its global 15%, so
+# the free front-end area is cut into 40 um squares, and one square in four
+# takes GatPoly bars alone, at a density of about half. With bars 1.4 um
+# tall the r13 sign-off read Activ 36.6% and GatPoly 15.02% of the die,
+# against minimums of 35% and 15%; the taller bar adds GatPoly margin and
+# leaves Activ as it was.
 # Metal squares on a 5 um grid keep at least 0.6 um to metal (MFil.c), and
 # TopMetal tiles of 5 x 10 um keep 3.05 um (TM1Fil.c), counting the margin
 # inside each pattern. The fill runs in tiles, all on one global grid.
@@ -211,7 +212,7 @@ nofill = pya.Region(keep_out_box)
 front_free = inside_seal - front_end.sized(um(0.7)) - nofill.sized(um(0.1))
 both_cell = fill_cell("FILL_ACTIV_GATPOLY", [
     (ACTIV, pya.Box(um(0.8), um(0.8), um(4.2), um(4.2))),
-    (GATPOLY, pya.Box(um(0.62), um(1.8), um(4.38), um(3.2)))])
+    (GATPOLY, pya.Box(um(0.62), um(1.5), um(4.38), um(3.5)))])
 log(f"Activ and GatPoly: {fill(front_free & squares(40.0, False), [(both_cell, 5.0, 5.0)])} tiles")
 poly_cell = fill_cell("FILL_GATPOLY", [(GATPOLY, pya.Box(um(0.45), um(0.425), um(4.55), um(2.075)))])
 log(f"GatPoly: {fill(front_free & squares(40.0, True), [(poly_cell, 5.0, 2.5)])} tiles")
@@ -271,21 +272,35 @@ for number, spec in enumerate(METALS[1:], start=2):
         dense_free = (inside_seal & near_keep_out) - metal_blocks[spec].sized(um(0.21)) - nofill.sized(um(0.1))
         log(f"Metal{number} near the keep-out: {fill(dense_free, [(dense, 5.0, 5.0)])} dense tiles")
         free = free - near_keep_out
-        patterns_near = [(bar, *bar_size), (small, short, short)]
-        near_free = (inside_seal & near_keep_out) - metal_blocks[spec].sized(um(0.02)) - nofill.sized(um(0.1))
-        # What the dense squares left near the keep-out takes bars and small squares, clear of the
-        # dense squares by their own margin.
-        dense_shapes = pya.Region(top.begin_shapes_rec(final.layer(spec[0], FILLER)))
-        near_free = near_free - dense_shapes.sized(um(0.02))
-        log(f"Metal{number} near the keep-out: {fill(near_free, patterns_near)} more tiles")
-
-        # The last gaps there take 1 um squares at the kit's minimum spacing
-        # of 0.42 um, to wires and to the fill around them.
-        micro = fill_cell(f"FILL_METAL{number}_MICRO", [(spec, pya.Box(um(0.21), um(0.21), um(1.21), um(1.21)))])
+        # What the dense squares leave near the keep-out is filled by shape
+        # rather than by a fixed pattern. Between routed wires the free room
+        # lies in strips a few tracks wide, where bars of 1 x 3 um and 1 um
+        # squares on their own pitch left most of it empty (r13: Metal2 at
+        # 22.3% in the window at (400, 400)). The free area here is what lies
+        # 0.42 um clear of wires, pins, blocks and placed fill (MFil.c, MFil.b),
+        # opened to the filler's minimum width of 1 um (MFil.a1), cut on a
+        # 5.42 um grid into pieces of at most 5 x 5 um (MFil.a2) 0.42 um apart,
+        # and opened again. A piece that still breaks the width, space or
+        # notch rule is left out.
         placed = pya.Region(top.begin_shapes_rec(final.layer(spec[0], FILLER)))
-        micro_free = (inside_seal & near_keep_out) - metal_blocks[spec].sized(um(0.21)) - \
-            placed.sized(um(0.21)) - nofill.sized(um(0.1))
-        log(f"Metal{number} near the keep-out: {fill(micro_free, [(micro, 1.42, 1.42)])} small squares")
+        near_free = (inside_seal & near_keep_out) - metal_blocks[spec].sized(um(0.42)) - \
+            placed.sized(um(0.42)) - nofill.sized(um(0.1))
+        near_free = near_free.sized(-um(0.5)).sized(um(0.5))
+        pitch, piece = um(5.42), um(5.0)
+        area = near_free.bbox()
+        grid = pya.Region()
+        for x in range(area.left - area.left % pitch, area.right, pitch):
+            for y in range(area.bottom - area.bottom % pitch, area.top, pitch):
+                grid.insert(pya.Box(x, y, x + piece, y + piece))
+        pieces = (near_free & grid).sized(-um(0.5)).sized(um(0.5))
+        broken = pieces.width_check(um(1.0)).polygons() + pieces.space_check(um(0.42)).polygons() + \
+            pieces.notch_check(um(0.42)).polygons()
+        pieces = pieces - pieces.interacting(broken)
+        shapes_cell = final.create_cell(f"FILL_METAL{number}_SHAPES")
+        shapes_cell.shapes(final.layer(spec[0], FILLER)).insert(pieces)
+        top.insert(pya.CellInstArray(shapes_cell.cell_index(), pya.Trans()))
+        log(f"Metal{number} near the keep-out: {pieces.count()} pieces, "
+            f"{pieces.area() * final.dbu ** 2:.0f} um2, {broken.count()} pieces left out")
     log(f"Metal{number}: {fill(free, patterns)} tiles")
 
 for number, spec in enumerate(TOP_METALS, start=1):
