@@ -239,12 +239,13 @@ checks-negative: place
 
 # Every level from a clean checkout to GDS, then the sign-off command in
 # full (its main figures written to runs/signoff.csv, to be committed), the
-# shift workload's power and IR drop with the IR reports, and the own
-# checks. Each runs to its end, and any failure fails the target.
+# same for the shift-workload variant, whose power and IR drop come from the
+# shift workload, the IR reports of both, and the own checks. Each runs to
+# its end, and any failure fails the target.
 signoff: views pinout readback scan-check checks-negative
 	status=0; \
 	signoff run signoff/kilim.toml --record -j $(THREADS) || status=1; \
-	signoff run signoff/kilim-shift.toml --only lock,power,ir -j $(THREADS) --out $(SIGNOFF_BUILD)/kilim-shift || status=1; \
+	signoff run signoff/kilim-shift.toml --record -j $(THREADS) --out $(SIGNOFF_BUILD)/kilim-shift || status=1; \
 	python3 scripts/ir_report.py $(SIGNOFF_BUILD)/kilim $(SIGNOFF_BUILD)/kilim-shift \
 	  --out $(SIGNOFF_BUILD)/ir_report || status=1; \
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \

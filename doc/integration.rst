@@ -5,8 +5,8 @@ Integration notes
 kilim-HRE is a whole chip, so integration means the board, the tester and, once, the merge of
 the process monitor into its keep-out square. The pins and their protocols are specified in the
 interface document, and this note adds what the board designer, the test engineer and the
-layout integrator need on top. Figures from a layout name the run that made them, r13 (one
-``make signoff`` from a clean clone of release 1.0) unless they say otherwise.
+layout integrator need on top. Figures from a layout name the run that made them, r14 (one
+``make signoff`` from a clean clone of release 1.1, commit d07e9b0) unless they say otherwise.
 
 Clocks
 ======
@@ -63,23 +63,21 @@ All signal pads are 3.3 V I/O cells of the kit (``sg13g2_IOPadIn``, ``sg13g2_IOP
 every output is timed into a 10 pF board load. The figures are at the pins and are the
 specification's. Sign-off times them at the slow, typical and fast corners.
 
-=========== ==================================== =========== =================================
-link        pins                                 reference   budget at the pins
-=========== ==================================== =========== =================================
-input       ``in_data[15:0]``, ``in_valid`` in   ``in_clk``  arrive 0 to 4.5 ns after the edge
-input       ``in_ready`` out                     ``in_clk``  valid 4.0 ns before the next edge
-output      ``out_data[15:0]``, ``out_valid``    ``out_clk`` valid 4.0 ns before the next edge
-            out
-output      ``out_ready`` in                     ``out_clk`` arrives 0 to 4.5 ns after the edge
-ring        ``ring_din``, ``ring_latch`` in      ``ring_clk`` arrive up to 40 ns after the edge
-ring        ``ring_dout`` out                    ``ring_clk`` valid 40 ns before the next edge
-status      ``status_*`` out                     none        levels on ``core_clk``; sample
-                                                             through the board's synchronizers
-scan        ``in_data[7:0]`` in, ``out_data[7:0]`` test clock  8 ns in and out
-            out
-=========== ==================================== =========== =================================
+====== ========================================== ============ ==================================
+link   pins                                       reference    budget at the pins
+====== ========================================== ============ ==================================
+input  ``in_data[15:0]``, ``in_valid`` in         ``in_clk``   arrive 0 to 4.5 ns after the edge
+input  ``in_ready`` out                           ``in_clk``   valid 4.0 ns before the next edge
+output ``out_data[15:0]``, ``out_valid`` out      ``out_clk``  valid 4.0 ns before the next edge
+output ``out_ready`` in                           ``out_clk``  arrives 0 to 4.5 ns after the edge
+ring   ``ring_din``, ``ring_latch`` in            ``ring_clk`` arrive up to 40 ns after the edge
+ring   ``ring_dout`` out                          ``ring_clk`` valid 40 ns before the next edge
+status ``status_*`` out                           none         levels on ``core_clk``; sample
+                                                               through the board's synchronizers
+scan   ``in_data[7:0]`` in, ``out_data[7:0]`` out test clock   8 ns in and out
+====== ========================================== ============ ==================================
 
-Hold is 0 ns on every link (inputs may change at the clock edge). In r13 every link meets its
+Hold is 0 ns on every link (inputs may change at the clock edge). In r14 every link meets its
 budget at all three corners.
 
 Power and supply
@@ -94,7 +92,7 @@ streams random-noise tiles through all three engines, and the shift one shifts a
 pattern through every chain at the 50 MHz test clock.
 
 =================== ================ ================ ====================================
-figure (r13)        func workload    shift workload   notes
+figure (r14)        func workload    shift workload   notes
 =================== ================ ================ ====================================
 total power         137.3 mW         28.5 mW          typical corner, no glitch power
 of which pads       57.5 mW          14.0 mW          the signal pads
@@ -107,9 +105,9 @@ The limit is the specification's 2% (24 mV) at 1.25 times each workload's power,
 at the simulated power. Sign-off feeds each rail at its four bond pads on TopMetal2 and leaves the
 pads' own current out, so the board's supply network and the package are not counted. The worst
 nodes lie near the die centre, south of the rotator's tile banks (VDD at (1112.9, 850.0) um and
-VSS at (1105.2, 1051.2) um, both on Metal1, in the functional workload). ``scripts/ir_report.py``
+VSS at (1093.2, 1051.2) um, both on Metal1, in the functional workload). ``scripts/ir_report.py``
 prints these figures and draws a drop map of each workload from the sign-off output (``make
-signoff`` writes them to ``build/signoff/ir_report``; r13's are in ``runs/pictures``).
+signoff`` writes them to ``build/signoff/ir_report``; r14's are in ``runs/pictures``).
 
 Test
 ====
@@ -126,7 +124,7 @@ The flops form eight scan chains in four shift groups, two chains a group. Chain
 ``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 7). In shift, the groups are clocked on
 staggered test-clock cycles in the order 0, 1, 2, 3, so each chain moves one bit every four
 cycles and no edge clocks more than about 25% of the flops. With the test clock stopped low while
-``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r13 the chains hold
+``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r14 the chains hold
 7 x 861 and 860 flops. The memories are disabled while
 ``scan_en`` is 1, and every scan pin has 8 ns at the test clock.
 
@@ -134,7 +132,7 @@ The chain and group definition for the tester is written by ``scripts/scan_defin
 netlist. ``make scan-check`` writes ``build/kilim/scan/chains.txt`` from the placed database. For
 the tester it is written from the hand-off netlist (``build/kilim/kilim.v``) so that it names the
 final cells (``make views`` writes it as ``build/kilim/kilim_chains.txt``), and the own checks'
-scan shift simulation reads that file. On r13's netlist the script traced all eight chains to
+scan shift simulation reads that file. On r14's netlist the script traced all eight chains to
 their ports. The file gives the test clock, the pin values of each mode, the cycles per shift, the
 test-mode entry sequence, each group's gate, enable and shift cycle, and each chain's cells and
 lockup latches in order from its scan input. The scan document describes the format (Chain definition for
@@ -152,10 +150,10 @@ from the final database of any later run before the merge.
 ================ ============================ ==========
 figure           value                        run
 ================ ============================ ==========
-die              (0, 0) to (2440.00, 2440.00) r13
-core             (355.20, 355.32) to          r13
+die              (0, 0) to (2440.00, 2440.00) r14
+core             (355.20, 355.32) to          r14
                  (2084.64, 2082.78)
-keep-out square  (355.20, 355.32) to          r13
+keep-out square  (355.20, 355.32) to          r14
                  (702.96, 703.08), 347.76 um
                  on a side
 ================ ============================ ==========
@@ -170,8 +168,11 @@ grid's VDD and VSS straps: vertical TopMetal1 straps 4 um wide and horizontal To
 5 um wide, each a VDD and VSS pair every 75.6 um, joined by TopVia2 where they cross. Every
 layer up to Metal5 and TopVia1 is free, and so is TopMetal1 between the straps. The monitor's layout must
 keep the kit's spacing to the straps, and must meet the density rules on its own, because the
-square carries no fill (in r13 the Metal2 density window from (400, 400) to (1200, 1200), which
-overlaps the square, is the one window under the minimum).
+square carries no fill. The 800 um density windows that overlap the square lose that part of
+their area, so the chip's Metal2 and Metal3 fill within 900 um of it is denser than elsewhere
+(in r14 the window from (400, 400) to (1200, 1200) held Metal2 at 37.9% and Metal3 at 42.1%,
+measured on the GDS with KLayout, against the kit's minimum of 25%; r13, with the earlier
+fill, had 22.29% of Metal2 there and failed).
 
 The merge is done on the final GDS with KLayout. The monitor's cell is placed with its origin at
 the square's lower-left corner, and its supply connects to the TopMetal1 straps above it through
@@ -241,7 +242,6 @@ no load, such as the unused memory outputs.
 Open items
 ==========
 
-The chip is not signed off. One item stands in the project's pending list, from r13: Metal2
-density is 22.29% against 25% in the 800 um window from (400, 400) to (1200, 1200), which holds
-the keep-out square and all of tile bank 2, so the rest of the window would need 32% of Metal2.
-Every other sign-off and own check passed in that run.
+The level ``kilim`` is signed off: ``make signoff`` from a clean clone of d07e9b0 (run r14)
+gave SIGNOFF PASS with every own check passing, and the project's pending list is empty. In that
+run the shift-workload variant was judged on lock, power and IR drop only.

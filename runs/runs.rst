@@ -119,6 +119,15 @@ included.
      - 0
      - 0 router, 0 antenna; deck: 1 (Metal2 density)
      - 884,340 final
+   * - r14
+     - d07e9b0
+     - ``make signoff`` from a clean clone: GDS and sign-off in full, SIGNOFF PASS
+     - 47,432 (34,574)
+     - +0.028 / 0 (sign-off, func); shift and capture +2.280 / 0
+     - +0.028 at the fast corner, every mode
+     - 0
+     - 0 router, 0 antenna; deck: 0
+     - 884,262 final
 
 Records of r01 to r07 follow.
 
@@ -404,7 +413,7 @@ insertion delay failed at 3.636 ns (the lagged registers; the rest of the tree r
    :width: 500
 
 r09: the die at 50%, out_ready through one select
-================================================
+=================================================
 
 The flow of 08c699d ran from a clean clone as ``make signoff``. It brought the changes for the
 closure issue's first classes: the die sized for a 50% core now that the kit's DRC asks for no
@@ -444,7 +453,7 @@ every memory output with a load that far. Not reached in r09: detailed routing a
 repair, the ECO rounds, the GDS and sign-off.
 
 r10 to r12: repair on global routes, the ECO in rounds
-=====================================================
+======================================================
 
 r10 ran the flow of 5a5f500 at four threads as a look-ahead and was stopped in detailed
 routing once r11 had caught up; its figures up to global route equal r11's. r12 (b432981) was
@@ -493,7 +502,7 @@ DR-19), which missed copies the specification asks for. The fix (f811fbc) change
 netlist, so the flow's next run starts from synthesis.
 
 r13: one ``make signoff`` from a clean clone
-===========================================
+============================================
 
 Commit 446582b was cloned afresh and ``make signoff`` ran once at eight threads: the flow from
 synthesis to the filled GDS and the hand-off views (56 minutes), the pad table, the read-back
@@ -541,19 +550,17 @@ register ``pad_word[0]`` to ``out_data[2]``. The worst hold path at the fast cor
 mode, runs from ``u_compressor.u_match.read_valid`` to ``u_compressor.u_match.issue_mode[1]``.
 ``out_ready`` no longer limits anything: its paths are not among the worst.
 
-========================== ================== ===================================
-class of r08 miss          r08                r13
-========================== ================== ===================================
-func setup, slow           -0.318 ns, TNS -3.56 +0.041 ns, TNS 0
-insertion delay (own)      3.636 ns           see the own checks below
-memory-pin slew            23 pins, worst      none over the limit at any corner
-                           1.939 ns
-clock-pin slew, typical    160.4 ps            112.6 ps (limit 150)
-Metal2 density             24.37%, window      22.29%, window (400, 400) to
-                           (400, 400)          (1200, 1200)
-mutants                    24 of 30            26 of 30, control 16 of 20
-hold, fast                 +0.006 ns           +0.016 ns
-========================== ================== ===================================
+======================= ========================= =========================================
+class of r08 miss       r08                       r13
+======================= ========================= =========================================
+func setup, slow        -0.318 ns, TNS -3.56      +0.041 ns, TNS 0
+insertion delay (own)   3.636 ns                  see the own checks below
+memory-pin slew         23 pins, worst 1.939 ns   none over the limit at any corner
+clock-pin slew, typical 160.4 ps                  112.6 ps (limit 150)
+Metal2 density          24.37%, window (400, 400) 22.29%, window (400, 400) to (1200, 1200)
+mutants                 24 of 30                  26 of 30, control 16 of 20
+hold, fast              +0.006 ns                 +0.016 ns
+======================= ========================= =========================================
 
 Every other check passed in the same run: gatesim (24 of 24), rtl (7 of 7), equiv (6 of 6),
 crossings, LVS (27 of 27), antenna, routing, placement, grid, IR drop (func workload 0.48%,
@@ -566,7 +573,131 @@ to the deck), so the rest of it would need 32% of Metal2, and the routed rows th
 window. A fix moves the tile bank island's lower row clear of it or lays Metal2 straps over
 the rows near the keep-out; it needs a floorplan change and a run from the floorplan, which
 did not fit in this session. The same window failed in r11's sign-off (22.25%), where the
-global GatPoly density also came out at 14.999% against 15% (r13: 15.02%).
+global GatPoly density also came out at 14.999% against 15% (r13: 15.02%). The r14 record
+corrects this reading of the window: the deck sees tile bank 2's own Metal2, and the shortfall
+lay in the fill between the routed wires.
 
 .. image:: pictures/r13_final.png
+   :width: 500
+
+r14: fill by shape near the keep-out, one ``make signoff`` from a clean clone
+=============================================================================
+
+Diagnosis. r13's one miss was the kit's rule M2Fil.h (Metal2 and its filler at least 25% of
+any 800 um window) in the window from (400, 400) to (1200, 1200): 142,650 um2, 22.29%. The
+shapes of r13's GDS on Metal2 (drawing and filler datatypes) were measured in that window with
+KLayout, and the sum agrees with the deck's figure. The window splits into the keep-out
+(91,809 um2, no Metal2), tile bank 2 (49,582 um2, whose own layout holds 18,130 um2 of Metal2,
+36.6%), and 498,597 um2 of rows and channels at 25.0%. The r13 record had taken the bank as
+empty to the deck; it is not, and moving the bank out of the window would have lowered the
+window's density. In the rows the fill came to 11 to 15% in most 100 um bands. Of the room
+that lay 0.42 um clear of every Metal2 shape (103,952 um2), only 35,239 um2 was in pieces
+1 um wide, and the fixed patterns took little of it: routed wires on the 0.48 um vertical
+pitch leave strips a few tracks wide, and 1 x 3 um bars on a 3.84 um pitch and 1 um squares on
+a 1.42 um pitch each fill a small share of a strip and block 0.42 um around themselves.
+
+Fix (d07e9b0, ``flow/gds.py``). Near the keep-out (within 900 um), after the dense 4.58 um
+squares, Metal2 and Metal3 are filled by shape instead of by pattern: the room 0.42 um clear of
+wires, pins, blocks and placed fill (MFil.c and MFil.b), opened to the filler's minimum width of
+1 um (MFil.a1), cut on a 5.42 um grid into pieces of at most 5 x 5 um (MFil.a2) 0.42 um apart,
+and opened again; a piece that still breaks the width, space or notch rule is left out. The
+GatPoly bar of the Activ fill pattern went from 1.4 to 2 um tall, for margin on GatPoly's
+global minimum of 15% (r13: 15.02%).
+
+Checks before the run. ``flow/gds.py`` of d07e9b0 on r13's routed DEF, with the kit's density
+deck alone (``run_drc.py --density_only``): no violation; the same GDS through the kit's tables
+metalnfiller, gatpolyfiller, activfiller, metaln, gatpoly and activ: no violation.
+
+The run. d07e9b0 was cloned afresh and ``make signoff`` ran once at eight threads, 2 h 23 min
+in all (flow 66 min). Global route repeated r13 exactly (setup -1.019 ns, -0.293 ns after its
+two repair rounds), but detailed routing did not (routed setup at the slow corner -1.513 ns
+against r13's -1.427 ns, from the same global route at the same thread count), so the router
+does not repeat exactly. Two ECO rounds, each judged on the extracted reroute, left no rule
+miss at any corner::
+
+   routed (slow)    setup wns -1.513 tns -28.5, hold wns 0.019 tns 0.0, slew misses 44
+   repaired (slow)  setup wns 0.045 tns 0.0, hold wns 0.019 tns 0.0, slew misses 34
+   rules after the ECO (slow): 2 pin misses, 0 clock pins over 150 ps, worst setup slack -0.013 ns
+   ECO round 1: 5 misses on the extracted reroute
+   rules after the ECO (slow): 0 pin misses, 0 clock pins over 150 ps, worst setup slack 0.045 ns
+   rules after the ECO (typ): 0 pin misses, 0 clock pins over 150 ps, slack not judged
+   rules after the ECO (fast): 0 pin misses, 0 clock pins over 150 ps, worst hold slack 0.030 ns
+   ECO round 2: 0 misses on the extracted reroute
+
+The fill near the keep-out, from the finish stage's log::
+
+   [gds  119.1 s] Metal2 near the keep-out: 21188 dense tiles
+   [gds  137.2 s] Metal2 near the keep-out: 45734 pieces, 426576 um2, 1046 pieces left out
+   [gds  160.6 s] Metal3 near the keep-out: 15282 dense tiles
+   [gds  166.9 s] Metal3 near the keep-out: 42591 pieces, 414010 um2, 562 pieces left out
+
+The sign-off verdict::
+
+   PASS  drc          3 of 3 items passed, 3668 s
+           note: not counted: 831 markers inside black boxes, where a bond pad meets its I/O
+           cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   SIGNOFF PASS kilim: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PARTIAL kilim-shift (not signed off): 3 passed; not run: design, bench, ...
+   OWN CHECKS PASS: 9 passed, 0 failed, 0 expected (signoff/pending), 1 not applicable
+
+The variant ``kilim-shift`` ran lock, power and IR drop only, as the Makefile of d07e9b0 asks
+(hence PARTIAL). On the same build the variant then ran in full (``signoff run
+signoff/kilim-shift.toml -j 8``, 54 min)::
+
+   PASS  drc          3 of 3 items passed, 3216 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for kilim-shift: run once with --record, and commit it
+   SIGNOFF FAIL kilim-shift (not signed off): 29 passed; failed: record; not applicable: frozen,
+   rebuilt, levels, faults
+
+Every check but record passed; record compares a run's figures with committed rows, and
+``runs/signoff.csv`` had none for the variant. ``make signoff`` therefore runs the variant in
+full with ``--record`` from the commit after d07e9b0. The deck's global densities (r13 in brackets): Activ 36.64% (36.64%), GatPoly
+15.88% (15.02%), Metal1 46.49%, Metal2 43.28% (38.71%), Metal3 54.60% (50.30%), Metal4 50.40%,
+Metal5 51.41%, against a minimum of 35% (GatPoly 15%) and a maximum of 60%. Measured with
+KLayout as above, the window at (400, 400) holds Metal2 at 37.9% and Metal3 at 42.1% (r13:
+22.29% and 25.2%).
+
+Worst slack by mode and corner (ns), from sign-off's reports, with TNS 0 everywhere:
+
+======= ========= ========= ========= ========= ========= =========
+mode    setup     setup     setup     hold      hold      hold
+        slow      typical   fast      slow      typical   fast
+======= ========= ========= ========= ========= ========= =========
+func    +0.028    +1.941    +2.695    +0.063    +0.051    +0.028
+shift   +2.280    +5.478    +7.253    +0.155    +0.094    +0.028
+capture +2.280    +5.478    +7.253    +0.063    +0.051    +0.028
+======= ========= ========= ========= ========= ========= =========
+
+The worst setup path at the slow corner runs in func from ``u_compressor.u_match.issue_pos[5]``
+to window bank 0's ``A_ADDR[2]`` (+0.028 ns), and in shift and capture from the output link's
+pad register ``pad_word[0]`` to ``out_data[2]`` (+2.280 ns). The worst hold path at the fast
+corner, in every mode, runs from ``u_compressor.u_match.read_valid`` to the scan input of
+``u_compressor.u_match.issue_mode[1]`` (+0.028 ns).
+
+========================== ================== ===================================
+figure                     r13                r14
+========================== ================== ===================================
+Metal2 density, window     22.29% (fail)      37.9% (measured), no marker
+(400, 400)
+GatPoly density, global    15.02%             15.88%
+DRC markers                1                  0
+func setup, slow           +0.041 ns          +0.028 ns
+hold, fast                 +0.016 ns          +0.028 ns
+insertion delay (own)      3.204 ns           3.198 ns
+clock-pin slew, typical    112.6 ps           112.5 ps
+IR drop, func VDD / VSS    0.48% / 0.41%      0.48% / 0.41%
+power, func / shift        137.3 / 28.5 mW    137.3 / 28.5 mW
+verdict                    SIGNOFF FAIL       SIGNOFF PASS
+========================== ================== ===================================
+
+.. image:: pictures/r14_final.png
+   :width: 500
+
+IR drop maps (VDD left, VSS right), func workload and shift workload:
+
+.. image:: pictures/r14_ir_func.png
+   :width: 500
+
+.. image:: pictures/r14_ir_shift.png
    :width: 500

@@ -2,16 +2,16 @@ name,figure,value
 kilim,bench_depth8_tile_cycles,6326.5
 kilim,bench_noise_tile_cycles,2056
 kilim,bench_white_tile_cycles,566
-kilim,cell_area_um2,884340
+kilim,cell_area_um2,884262
 kilim,core_area_um2,2.98754e+06
 kilim,die_area_um2,5.9536e+06
 kilim,excepted_endpoints,2492
 kilim,exceptions,23
-kilim,hold_slack_ns,0.015896
+kilim,hold_slack_ns,0.027816
 kilim,max_delays_ns,15
 kilim,period_ns,10
-kilim,power_mw,137.294
-kilim,setup_slack_ns,0.041137
+kilim,power_mw,137.281
+kilim,setup_slack_ns,0.027913
 kilim,synth_cells,47432
 kilim,timed_endpoints,44038
-kilim,wire_length_um,2.55188e+06
+kilim,wire_length_um,2.54996e+06

@@ -133,13 +133,16 @@ for the whole die:
 ============== ================================================== ===============================
 layers         pattern (grid)                                     clear of
 ============== ================================================== ===============================
-Activ, GatPoly 3.4 um Activ square crossed by a GatPoly bar       cell boxes by 1.1 um or more
-               (5 um)
+Activ, GatPoly 3.4 um Activ square crossed by a GatPoly bar 2 um   cell boxes by 1.1 um or more
+               tall (5 um)
 GatPoly        4.1 x 1.65 um bars (5 x 2.5 um)                    cell boxes by 1.1 um or more
 Metal1         4 x 2.5 um boxes between the rails (5 um)          rails and cell metal by 0.42 um
 Metal2         4 um squares (5 um), then 1 x 3 um bars and 1 um   metal by 0.52 um or more
                squares between wires
 Metal3-Metal5  3.5 um squares (5 um), then bars and squares       metal by 0.52 um or more
+Metal2, Metal3 4.58 um squares (5 um), then shapes cut from the    metal and fill by 0.42 um
+near the       free room: at least 1 um wide, at most 5 x 5 um
+keep-out       (5.42 um)
 TopMetal1, 2   5 x 10 um tiles (8.1 x 13.1 um)                    metal by 3.05 um
 ============== ================================================== ===============================
 
@@ -150,6 +153,18 @@ those layers and the global maximum is 60%. A 5 um footprint seldom fits between
 so the bars (along each layer's routing direction) and small squares take what the large
 squares leave. Without them Metal2 and Metal3 stayed under 25% in the routed core's 800 um
 windows.
+
+The density windows that overlap the keep-out lose that part of their area, so within 900 um
+of it Metal2 and Metal3 are filled denser: squares of 4.58 um first, then shapes cut from the
+room that is left. That room lies in strips a few tracks wide between routed wires, where the
+fixed bars and squares filled little of it: in r13 the window from (400, 400) to (1200, 1200)
+held 22.29% of Metal2 against the kit's 25% (rule M2Fil.h). The shapes are the room 0.42 um
+clear of every wire, pin, block and placed fill shape, opened to 1 um, cut on a 5.42 um grid
+into pieces of at most 5 x 5 um and opened again; a piece that still breaks the width, space
+or notch rule is left out. In r14 that window held Metal2 at 37.9% and Metal3 at 42.1%, and the
+whole die Metal2 at 43.28% and Metal3 at 54.60% against their 60% maximum. The GatPoly bar of
+the Activ pattern is 2 um tall (1.4 um in r13, which gave GatPoly 15.02% of the die against its
+15% minimum; 15.88% in r14).
 
 Hand-off views
 --------------
