@@ -244,4 +244,5 @@ Open items
 
 The level ``kilim`` is signed off: ``make signoff`` from a clean clone of d07e9b0 (run r14)
 gave SIGNOFF PASS with every own check passing, and the project's pending list is empty. In that
-run the shift-workload variant was judged on lock, power and IR drop only.
+run the shift-workload variant was judged on lock, power and IR drop only; a separate full run
+of the variant on the same build, with ``--record``, gave SIGNOFF PASS.

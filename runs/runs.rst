@@ -652,7 +652,13 @@ signoff/kilim-shift.toml -j 8``, 54 min)::
 
 Every check but record passed; record compares a run's figures with committed rows, and
 ``runs/signoff.csv`` had none for the variant. ``make signoff`` therefore runs the variant in
-full with ``--record`` from the commit after d07e9b0. The deck's global densities (r13 in brackets): Activ 36.64% (36.64%), GatPoly
+full with ``--record`` from the commit after d07e9b0. A second full run of the variant on the
+same build, with ``--record`` (57 min), wrote the variant's rows of ``runs/signoff.csv``::
+
+   SIGNOFF PASS kilim-shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+That verdict comes from a separate run on r14's build, not from r14's ``make signoff``. The
+deck's global densities (r13 in brackets): Activ 36.64% (36.64%), GatPoly
 15.88% (15.02%), Metal1 46.49%, Metal2 43.28% (38.71%), Metal3 54.60% (50.30%), Metal4 50.40%,
 Metal5 51.41%, against a minimum of 35% (GatPoly 15%) and a maximum of 60%. Measured with
 KLayout as above, the window at (400, 400) holds Metal2 at 37.9% and Metal3 at 42.1% (r13:

@@ -81,10 +81,13 @@ The shift-workload variant (`signoff/kilim-shift.toml`: the same configuration w
 workload for power and IR drop) passed lock, power and IR drop in r14's `make signoff`, which
 ran only those three for it. On the same build, a full run of the variant (`signoff run
 signoff/kilim-shift.toml`, every check, 54 min) then passed 29 checks and failed one, record:
-`runs/signoff.csv` had no row for `kilim-shift`, which a run with `--record` writes. The
-variant is therefore not yet signed off. From the commit after d07e9b0, `make signoff` runs the
-variant in full with `--record`, which adds about an hour; no `make signoff` has yet run with
-that change.
+`runs/signoff.csv` had no row for `kilim-shift`, which a run with `--record` writes. A
+second full run of the variant on the same build, with `--record` as the tool asks (57 min),
+gave `SIGNOFF PASS kilim-shift: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, and its figures are in `runs/signoff.csv`. That verdict comes from a
+separate run on r14's build, not from r14's `make signoff` itself. From the commit after
+d07e9b0, `make signoff` runs the variant in full with `--record`, which adds about an hour; no
+`make signoff` has yet run with that change.
 
 Known weaknesses: four mutants survive in the whole draw and four in the control draw, with the
 reasons in the verification document (Mutant survivors); the ECO's setup repair in a later
@@ -141,7 +144,8 @@ function checks of `signoff` (lock, design, bench, coverage, mutants), the model
 tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
 scan checks and their negative cases, an early sign-off of the placed database, the scan shift
 simulation and the own sign-off checks on made-up inputs, and ends with a line
-`N passed, M failed`. It took 16 min 10 s at 8 threads on a fresh clone of de9ade0 (17 passed).
+`N passed, M failed`. It took 25 min 7 s at 4 threads on a fresh clone of 0d2c452 with an empty HOME, beside a
+sign-off run on the same machine (17 passed, 0 failed).
 
 | command | does |
 |---|---|
