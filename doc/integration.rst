@@ -7,6 +7,9 @@ the process monitor into its keep-out square. The pins and their protocols are s
 interface document, and this note adds what the board designer, the test engineer and the
 layout integrator need on top. Figures from a layout name the run that made them, r14 (one
 ``make signoff`` from a clean clone of release 1.1, commit d07e9b0) unless they say otherwise.
+Run r15 (one ``make signoff`` from a clean clone of release 1.2, commit 9826847) rebuilt the same
+routed and final databases byte for byte and read the same timing, power and IR figures, so
+every r14 figure here is r15's as well.
 
 Clocks
 ======
@@ -242,7 +245,8 @@ no load, such as the unused memory outputs.
 Open items
 ==========
 
-The level ``kilim`` is signed off: ``make signoff`` from a clean clone of d07e9b0 (run r14)
-gave SIGNOFF PASS with every own check passing, and the project's pending list is empty. In that
-run the shift-workload variant was judged on lock, power and IR drop only; a separate full run
-of the variant on the same build, with ``--record``, gave SIGNOFF PASS.
+The level ``kilim`` and its shift-workload variant ``kilim-shift`` are signed off: one ``make
+signoff`` from a clean clone of release 1.2, commit 9826847 (run r15), gave SIGNOFF PASS for
+both, with every own check passing, and the project's pending list is empty. In the earlier run
+r14 (release 1.1) the variant had been judged on lock, power and IR drop only in ``make
+signoff``, and in full in a separate run on the same build.

@@ -128,6 +128,15 @@ included.
      - 0
      - 0 router, 0 antenna; deck: 0
      - 884,262 final
+   * - r15
+     - 9826847
+     - ``make signoff`` from a clean clone: GDS, sign-off in full for ``kilim`` and ``kilim-shift``, SIGNOFF PASS for both
+     - 47,432 (34,574)
+     - +0.028 / 0 (sign-off, func); shift and capture +2.280 / 0
+     - +0.028 at the fast corner, every mode
+     - 0
+     - 0 router, 0 antenna; deck: 0
+     - 884,262 final
 
 Records of r01 to r07 follow.
 
@@ -609,11 +618,12 @@ deck alone (``run_drc.py --density_only``): no violation; the same GDS through t
 metalnfiller, gatpolyfiller, activfiller, metaln, gatpoly and activ: no violation.
 
 The run. d07e9b0 was cloned afresh and ``make signoff`` ran once at eight threads, 2 h 23 min
-in all (flow 66 min). Global route repeated r13 exactly (setup -1.019 ns, -0.293 ns after its
-two repair rounds), but detailed routing did not (routed setup at the slow corner -1.513 ns
-against r13's -1.427 ns, from the same global route at the same thread count), so the router
-does not repeat exactly. Two ECO rounds, each judged on the extracted reroute, left no rule
-miss at any corner::
+in all (flow 66 min). Global route gave r13's slack figures again (setup -1.019 ns, -0.293 ns
+after its two repair rounds), but detailed routing did not (routed setup at the slow corner
+-1.513 ns against r13's -1.427 ns). This record first read that as a router that does not
+repeat; the r15 record corrects it: the two global routes were different databases with the
+same slack, since the clock-tree stage had built the memory taps in another order. Two ECO
+rounds, each judged on the extracted reroute, left no rule miss at any corner::
 
    routed (slow)    setup wns -1.513 tns -28.5, hold wns 0.019 tns 0.0, slew misses 44
    repaired (slow)  setup wns 0.045 tns 0.0, hold wns 0.019 tns 0.0, slew misses 34
@@ -707,3 +717,98 @@ IR drop maps (VDD left, VSS right), func workload and shift workload:
 
 .. image:: pictures/r14_ir_shift.png
    :width: 500
+
+r15: one ``make signoff`` from a clean clone, both levels in the same run
+=========================================================================
+
+Aim. Issue 8 asks for SIGNOFF PASS for ``kilim`` and its shift-workload variant from one
+``make signoff`` at one commit. In r14 the variant had run lock, power and IR drop only, and its
+full pass came from a separate run. From 0d2c452 the Makefile runs the variant in full with
+``--record``; r15 is the first ``make signoff`` with that change. Nothing of the design, the
+constraints or the flow changed between d07e9b0 and 9826847 (only the Makefile's sign-off
+target and documents).
+
+The run. 9826847 was cloned afresh and ``make signoff THREADS=8`` ran once, 3 h 14 min in
+all: the flow from synthesis to the hand-off views took 65.5 min (detailed route 1,560 s, ECO
+1,375 s), ``signoff`` on ``kilim`` about 58 min (its DRC ended at 3,483 s), ``signoff`` on
+``kilim-shift`` about 63 min (DRC 3,776 s), then the IR reports and the own checks.
+``signoff/pending`` was empty. Both sign-off runs rewrote their rows of ``runs/signoff.csv``
+(``--record``); the file came out the same as the committed one, row for row.
+
+The sign-off verdicts and the own checks, from the run's log (lines between them left out)::
+
+   signoff 1.6d: kilim (block, ihp-sg13g2); logs in build/signoff/kilim
+   PASS  drc          3 of 3 items passed, 3483 s
+           note: not counted: 831 markers inside black boxes, where a bond pad meets its I/O
+           cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kilim: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff 1.6d: kilim-shift (block, ihp-sg13g2); logs in build/signoff/kilim-shift
+   PASS  power        3 of 3 items passed, 1205 s
+   PASS  ir           2 of 2 items passed, 1316 s
+   PASS  drc          3 of 3 items passed, 3776 s
+   SIGNOFF PASS kilim-shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   OWN CHECKS PASS: 9 passed, 0 failed, 0 expected (signoff/pending), 1 not applicable
+
+Repeatability. r15's routed database (``8_2_route.odb``), the ECO's database (``9_eco.odb``)
+and the final DEF are byte for byte r14's, and sign-off's setup and hold reports are the same
+files in every mode and corner; the figures below are therefore r14's figures again. The r14
+record said that detailed routing did not repeat from the same global route. That was wrong:
+the databases of r13 and r14 first differ after the clock-tree stage (``7_1_cts.odb``), whose
+inputs had the same content hash in both runs, and only the slack figures of global route
+happened to agree. The tree stage's logs show the cause: the memory clock taps were built in
+another order. ``flow/cts.tcl`` orders the memory instances with ``lsort -unique`` on OpenDB's
+object handles, strings that carry heap addresses, so the order can change from one session to
+the next; the taps' buffer names and the order of the database then change, and with them every
+later stage. The same pattern stands at five more places (``flow/cts.tcl`` lines 359, 372, 500
+and 807, ``flow/io_place.tcl`` line 179), where the order looks less likely to matter (a
+report loop, master swaps, a set of buffers removed together); that was not tested. The fix, ordering by instance name, is not made in this
+record: it changes the tree and every stage after it, and the run that would judge it takes
+about three and a half hours. It stays open.
+
+Worst slack by mode and corner (ns), from sign-off's reports, with TNS 0 everywhere:
+
+======= ========= ========= ========= ========= ========= =========
+mode    setup     setup     setup     hold      hold      hold
+        slow      typical   fast      slow      typical   fast
+======= ========= ========= ========= ========= ========= =========
+func    +0.028    +1.941    +2.695    +0.063    +0.051    +0.028
+shift   +2.280    +5.478    +7.253    +0.155    +0.094    +0.028
+capture +2.280    +5.478    +7.253    +0.063    +0.051    +0.028
+======= ========= ========= ========= ========= ========= =========
+
+The worst setup path at the slow corner runs in func from ``u_compressor.u_match.issue_pos[5]``
+to window bank 0's ``A_ADDR[2]`` (+0.028 ns), and in shift and capture from the output link's
+pad register ``pad_word[0]`` to ``out_data[2]`` (+2.280 ns). The worst hold path at the fast
+corner, in every mode, runs from ``u_compressor.u_match.read_valid`` to the scan input of
+``u_compressor.u_match.issue_mode[1]`` (+0.028 ns).
+
+An antenna reading outside ``make signoff``. The kit's antenna deck gives a net that reaches a
+protection diode the looser limits (Ant.e, Ant.f), even where the diode joins the net only on a
+higher metal than the one being judged. A stricter copy of the deck judges each level with only
+the diodes that the net reaches up to that level: the whole-net diode flag is set to 0, and a
+net is passed at a level only where a diode over 0.16 um2 joins it there; every other net is
+held to the limits without a diode. It ran with KLayout on r14's GDS (40 min) and on r15's GDS
+(44 min): no marker in any of its 31 categories. Sign-off's antenna check (1 of 1 passed) and the router's
+check (0) agree. This reading is not part of the Makefile.
+
+========================== ========================== ===================================
+figure                     r14                        r15
+========================== ========================== ===================================
+routed and final databases (reference)                byte for byte r14's
+func setup, slow           +0.028 ns                  +0.028 ns
+hold, fast                 +0.028 ns                  +0.028 ns
+insertion delay (own)      3.198 ns                   3.198 ns
+IR drop, func VDD / VSS    0.48% / 0.41%              0.48% / 0.41%
+IR drop, shift VDD / VSS   0.10% / 0.08%              0.10% / 0.08%
+power, func / shift        137.3 / 28.5 mW            137.3 / 28.5 mW
+``kilim``                  SIGNOFF PASS               SIGNOFF PASS
+``kilim-shift``            PARTIAL in ``make          SIGNOFF PASS in the same ``make signoff``
+                           signoff``; PASS in a
+                           separate run
+========================== ========================== ===================================
+
+The layout picture (``flow/picture.py`` on r15's ``final.def``) and the IR drop maps of
+``scripts/ir_report.py`` came out byte for byte the same as r14's files, so r14's pictures
+stand for r15 and no copies are committed: ``runs/pictures/r14_final.png``,
+``runs/pictures/r14_ir_func.png`` and ``runs/pictures/r14_ir_shift.png``.

@@ -8,55 +8,55 @@ the compressor codes the rotated tile again for the output link. A daisy-chained
 sets rotation and chain depth and reads status. The chip has nine SRAMs, 64 pads and four
 staggered scan shift groups.
 
-<img src="runs/pictures/r14_final.png" alt="Routed and filled layout of run r14" width="420">
+<img src="runs/pictures/r14_final.png" alt="Routed and filled layout of runs r14 and r15 (the same layout)" width="420">
 
-**Release 1.1 is commit d07e9b0, signed off for the level `kilim`.** `make signoff` ran once
-from a clean clone of it (run r14, 2 h 23 min at 8 threads) and gave `SIGNOFF PASS kilim: 29
-passed` (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed
-(9 passed, clock slew not applicable). In that run the shift-workload variant `kilim-shift`
-was run, as that commit's Makefile runs it, for lock, power and IR drop only, which passed
-(verdict `SIGNOFF PARTIAL` by construction); its full run on the same build is reported in
-run record r14 and under "What is closed and what is open". Release 1.0 (446582b, run r13)
-had failed on Metal2 density in one window; r14 changed only the fill, and the README's
-figures are r14's.
+**Release 1.2 is commit 9826847, signed off for the level `kilim` and its shift-workload
+variant `kilim-shift`.** `make signoff` ran once from a clean clone of it (run r15, 3 h 14 min at
+8 threads) and gave `SIGNOFF PASS kilim: 29 passed` and `SIGNOFF PASS kilim-shift: 29 passed`
+(not applicable for both: frozen, rebuilt, levels, faults, record), and every own check passed
+(9 passed, clock slew not applicable), with `signoff/pending` empty. Release 1.1 (d07e9b0, run
+r14) differs from it only in the Makefile's sign-off target, which then ran the variant for lock,
+power and IR drop only, and in documents; r15's routed and final databases are byte for byte r14's, so the picture
+above (made from r14's DEF) is r15's layout too. Release 1.0 (446582b, run r13) had failed on
+Metal2 density in one window. The README's figures are r15's.
 
 ## Targets and results
 
 Every figure names the run that made it (records in `runs/runs.rst`, main sign-off figures in
-`runs/signoff.csv`). r14 is one `make signoff` from a clean clone of commit d07e9b0: the flow
-from synthesis to the filled GDS and the hand-off views, then `signoff` in full, the shift
-workload's power and IR drop, the IR reports and the own checks. Timing figures come from
+`runs/signoff.csv`). r15 is one `make signoff` from a clean clone of commit 9826847: the flow
+from synthesis to the filled GDS and the hand-off views, then `signoff` in full on `kilim` and on
+`kilim-shift` (the shift workload for power and IR drop), the IR reports and the own checks. Timing figures come from
 `signoff`, which extracts the routed layout and times each mode and corner in a session of its
 own.
 
 | target | specification | result | run |
 |---|---|---|---|
-| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r14 |
-| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r14 |
-| testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r14 |
-| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r14 |
-| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r14 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r14 |
-| instances | about 31,000 (ceiling 62,000) | 47,432 synthesized, 34,574 logic cells; 50,686 placed | r14 |
-| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r14 |
-| starting utilization | 50% | 50.0% (cells and memories) | r14 |
-| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.028 ns slow, +1.941 typical, +2.695 fast; TNS 0 | r14 |
-| shift and capture setup | 20 ns test clock | +2.280 ns slow, +5.478 typical, +7.253 fast; TNS 0 | r14 |
-| hold, every mode | met at every corner | func +0.063 / +0.051 / +0.028 ns (slow, typical, fast); shift +0.155 / +0.094 / +0.028; capture +0.063 / +0.051 / +0.028 | r14 |
-| insertion delay | at most 3.5 ns from the pad, slow | 3.198 ns at most (late-derated, own check), mean 2.519 ns | r14 |
-| clock-pin slew | at most 150 ps at the typical corner | 112.5 ps | r14 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (the 24 pads facing the board held to their tables) | r14 |
-| hold buffers | under 8% of cell area | 0.18% (98 cells) | r14, own check |
-| shift groups | no edge over 30% of flops | 25.0% | r14, own check |
-| scan chains | eight, lengths within 2% | 7 x 861 and 860 flops, 0.12% apart | r14, own check |
-| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r14, own check |
-| global route overflow | none | 0 | r14 |
-| router and antenna violations | none | 0 and 0 | r14 |
-| DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r14 |
-| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r14 |
-| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.48%, VSS 0.41% | r14 |
-| IR drop, shift workload | as above | VDD 0.10%, VSS 0.08% | r14 |
-| power | reported | func workload 137.3 mW (57.5 mW of it in the pads), shift workload 28.5 mW | r14 |
+| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r15 |
+| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r15 |
+| testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r15 |
+| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r15 |
+| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r15 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r15 |
+| instances | about 31,000 (ceiling 62,000) | 47,432 synthesized, 34,574 logic cells; 50,686 placed | r15 |
+| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r15 |
+| starting utilization | 50% | 50.0% (cells and memories) | r15 |
+| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.028 ns slow, +1.941 typical, +2.695 fast; TNS 0 | r15 |
+| shift and capture setup | 20 ns test clock | +2.280 ns slow, +5.478 typical, +7.253 fast; TNS 0 | r15 |
+| hold, every mode | met at every corner | func +0.063 / +0.051 / +0.028 ns (slow, typical, fast); shift +0.155 / +0.094 / +0.028; capture +0.063 / +0.051 / +0.028 | r15 |
+| insertion delay | at most 3.5 ns from the pad, slow | 3.198 ns at most (late-derated, own check), mean 2.519 ns | r15 |
+| clock-pin slew | at most 150 ps at the typical corner | 112.5 ps | r15 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (the 24 pads facing the board held to their tables) | r15 |
+| hold buffers | under 8% of cell area | 0.18% (98 cells) | r15, own check |
+| shift groups | no edge over 30% of flops | 25.0% | r15, own check |
+| scan chains | eight, lengths within 2% | 7 x 861 and 860 flops, 0.12% apart | r15, own check |
+| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r15, own check |
+| global route overflow | none | 0 | r15 |
+| router and antenna violations | none | 0 and 0 | r15 |
+| DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r15 |
+| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r15 |
+| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.48%, VSS 0.41% | r15 |
+| IR drop, shift workload | as above | VDD 0.10%, VSS 0.08% | r15 |
+| power | reported | func workload 137.3 mW (57.5 mW of it in the pads), shift workload 28.5 mW | r15 |
 
 ## RTL freeze
 
@@ -69,34 +69,26 @@ report) and window bank 0's read near a tile's end (DR-19, from a failing bench 
 Closed: specification, interface and review table (`doc/`), reference model, RTL of every unit
 at full size with all nine memories and 64 pads, the top-level testbench (12 runs, coverage,
 mutants), constraints for func, shift and capture, and the whole flow from synthesis to the
-filled GDS with its seal ring and the hand-off views. In r14 sign-off passed every check at the
+filled GDS with its seal ring and the hand-off views. In r15 sign-off passed every check at the
 level `kilim` (29 passed: among them gatesim, rtl, equiv, crossings, slack at every mode and
-corner, clocks, electrical, DRC, LVS, antenna, routing, IR drop, power and the goals), and the
-own checks passed (reset simulation, insertion delay, hold buffers, shift groups, chains and the
-shift simulation through every chain, keep-out by net and layer on the filled GDS, TopMetal2
+corner, clocks, electrical, DRC, LVS, antenna, routing, IR drop, power and the goals) and the
+same 29 checks for the shift-workload variant (`signoff/kilim-shift.toml`: the same
+configuration with the shift workload for power and IR drop), in the same `make signoff`, and
+the own checks passed (reset simulation, insertion delay, hold buffers, shift groups, chains and
+the shift simulation through every chain, keep-out by net and layer on the filled GDS, TopMetal2
 spacing, floorplan targets, signal layers, and the pinout against the interface document).
 `signoff/pending` is empty.
-
-The shift-workload variant (`signoff/kilim-shift.toml`: the same configuration with the shift
-workload for power and IR drop) passed lock, power and IR drop in r14's `make signoff`, which
-ran only those three for it. On the same build, a full run of the variant (`signoff run
-signoff/kilim-shift.toml`, every check, 54 min) then passed 29 checks and failed one, record:
-`runs/signoff.csv` had no row for `kilim-shift`, which a run with `--record` writes. A
-second full run of the variant on the same build, with `--record` as the tool asks (57 min),
-gave `SIGNOFF PASS kilim-shift: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`, and its figures are in `runs/signoff.csv`. That verdict comes from a
-separate run on r14's build, not from r14's `make signoff` itself. From the commit after
-d07e9b0, `make signoff` runs the variant in full with `--record`, which adds about an hour; no
-`make signoff` has yet run with that change.
 
 Known weaknesses: four mutants survive in the whole draw and four in the control draw, with the
 reasons in the verification document (Mutant survivors); the ECO's setup repair in a later
 round can stop with a segmentation fault in the global router (seen in r11, handled by keeping
-the round before); the own insertion-delay check reads rising edges with the late derate;
-detailed routing does not repeat exactly at a fixed thread count (r14 routed to -1.513 ns
-before the ECO from the same global route that gave r13 -1.427 ns), so runs with the same inputs
-can end apart (func setup at the slow corner +0.041 ns in r13 and +0.028 ns in r14, whose
-stages up to the ECO had the same inputs); that margin is small.
+the round before); the own insertion-delay check reads rising edges with the late derate; func
+setup at the slow corner has +0.028 ns of margin. The flow does not always repeat from the same
+inputs: `flow/cts.tcl` orders the memories for their clock taps by OpenDB object handles, which
+carry heap addresses, so the tree stage can build them in another order in another session, and
+every later stage then differs (r13 and r14 differed from the tree stage on, and ended at +0.041
+and +0.028 ns of func setup; r15 repeated r14 byte for byte). Ordering by instance name is the
+fix; it is not made, since it needs a full run to judge (run record r15).
 
 ## Hand-off
 
@@ -157,7 +149,7 @@ sign-off run on the same machine (17 passed, 0 failed).
 | `make cts repair global-route detail-route eco finish views` | clock tree to the filled GDS and the hand-off views |
 | `make pinout readback` | the pad table, and every view read back |
 | `make own-checks` | the own sign-off checks on the final views |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), `signoff` in full on the shift-workload variant, the IR reports, and the own checks (r14 took 2 h 23 min at 8 threads with the variant on lock, power and IR only; the full variant run took about an hour more on its own) |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), `signoff` in full on the shift-workload variant, the IR reports, and the own checks (r15 took 3 h 14 min at 8 threads: flow 66 min, `signoff` on `kilim` about 58 min and on the variant about 63 min) |
 | `make test` | the CI items |
 
 A stage is rerun only when the content of its inputs changes. `THREADS` (default 8) is passed
