@@ -136,8 +136,8 @@ function checks of `signoff` (lock, design, bench, coverage, mutants), the model
 tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
 scan checks and their negative cases, an early sign-off of the placed database, the scan shift
 simulation and the own sign-off checks on made-up inputs, and ends with a line
-`N passed, M failed`. It took 25 min 7 s at 4 threads on a fresh clone of 0d2c452 with an empty HOME, beside a
-sign-off run on the same machine (17 passed, 0 failed).
+`N passed, M failed`. It took 21 min 50 s at 8 threads on a fresh clone of 40bec68 with an empty HOME (17
+passed, 0 failed).
 
 | command | does |
 |---|---|
