@@ -49,8 +49,8 @@ define stage
 	fi
 endef
 
-.PHONY: all test synth floorplan scan pdn place global-place dft detail-place placed-timing placed-modes picture cts repair global-route detail-route eco finish views pinout readback ir-report signoff own-checks checks-negative \
-  check check-negative scan-negative scan-check early clean
+.PHONY: all test synth floorplan scan pdn place global-place spares dft detail-place placed-timing placed-modes picture cts repair global-route detail-route eco finish views pinout readback ir-report signoff own-checks checks-negative \
+  check check-negative scan-negative scan-check early clean require compare-builds
 
 all: placed-timing picture check scan-check
 
@@ -80,8 +80,12 @@ global-place: pdn
 	$(call stage,global_place,$(BUILD)/4_pdn.odb $(SDC_FILES) $(OPEN) flow/global_place.tcl,\
 	  $(BUILD)/5_gpl.odb,$(STAGE_ENV) $(OPENROAD) flow/global_place.tcl)
 
-dft: global-place
-	$(call stage,dft,$(BUILD)/5_gpl.odb $(SDC_FILES) $(OPEN) flow/dft.tcl,\
+spares: global-place
+	$(call stage,spares,$(BUILD)/5_gpl.odb $(SDC_FILES) $(OPEN) flow/spares.tcl,\
+	  $(BUILD)/5_spares.odb,$(STAGE_ENV) $(OPENROAD) flow/spares.tcl)
+
+dft: spares
+	$(call stage,dft,$(BUILD)/5_spares.odb $(SDC_FILES) $(OPEN) flow/dft.tcl,\
 	  $(BUILD)/5_dft.odb,$(STAGE_ENV) $(OPENROAD) flow/dft.tcl)
 
 detail-place: dft
@@ -111,7 +115,8 @@ check-negative: place
 	@mkdir -p $(BUILD)/negative
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_macro_in_keep_out.tcl
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_chains_unequal.tcl
-	@for case in 6_dpl:keep_out_macros 6_dpl_chains:scan_chains; do \
+	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_spares_missing.tcl
+	@for case in 6_dpl:keep_out_macros 6_dpl_chains:scan_chains 6_dpl_spares:spare_clusters; do \
 	  db=$${case%%:*}; item=$${case##*:}; \
 	  if $(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/negative/$$db.odb CHECK_PENDING=/dev/null \
 	      $(OPENROAD) scripts/check_floorplan.tcl \
@@ -121,7 +126,7 @@ check-negative: place
 	  grep -E "^FAIL +$$item " $(BUILD)/negative/$$db.log || \
 	    { echo "check-negative: no $$item failure on $$db"; tail -20 $(BUILD)/negative/$$db.log; exit 1; }; \
 	done
-	@echo "check-negative: the check failed on both cases as it must"
+	@echo "check-negative: the check failed on every case as it must"
 
 # The scan scripts on broken copies of a small netlist, each of which must fail
 scan-negative:
@@ -231,22 +236,38 @@ pinout: finish
 
 # The project's own sign-off checks on the final views
 own-checks: views
-	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/own_checks.sh
+	THREADS=$(THREADS) BUILD=$(BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD) bash scripts/own_checks.sh
 
 # The own checks on small made-up inputs, each of which must fail on its item
 checks-negative: place
 	python3 -m pytest -q -p no:cacheprovider tests/checks
+
+# Tools, Python modules and kit folders that make signoff uses. With signoff
+# among the goals, the first stages wait for this check, so a missing tool
+# stops the run before any stage starts, with -j too.
+require:
+	@bash scripts/require_tools.sh
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+synth scan-negative: | require
+endif
 
 # Every level from a clean checkout to GDS, then the sign-off command in
 # full (its main figures written to runs/signoff.csv, to be committed), the
 # same for the shift-workload variant, whose power and IR drop come from the
 # shift workload, the IR reports of both, and the own checks. Each runs to
 # its end, and any failure fails the target.
-signoff: views pinout readback scan-check checks-negative
+signoff: require views pinout readback scan-check checks-negative
 	status=0; \
 	signoff run signoff/kilim.toml --record -j $(THREADS) || status=1; \
 	signoff run signoff/kilim-shift.toml --record -j $(THREADS) --out $(SIGNOFF_BUILD)/kilim-shift || status=1; \
 	python3 scripts/ir_report.py $(SIGNOFF_BUILD)/kilim $(SIGNOFF_BUILD)/kilim-shift \
 	  --out $(SIGNOFF_BUILD)/ir_report || status=1; \
-	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
+	THREADS=$(THREADS) BUILD=$(BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD) bash scripts/own_checks.sh || status=1; \
 	exit $$status
+
+# Two builds compared stage by stage (make compare-builds A=DIR B=DIR, each
+# a folder like build/kilim). The first differing stage is named.
+compare-builds:
+	@test -n "$(A)" && test -n "$(B)" || { echo "compare-builds: give A= and B= build folders"; exit 2; }
+	python3 scripts/compare_builds.py $(A) $(B)

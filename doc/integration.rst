@@ -141,6 +141,18 @@ test-mode entry sequence, each group's gate, enable and shift cycle, and each ch
 lockup latches in order from its scan input. The scan document describes the format (Chain definition for
 the tester).
 
+Spare cells
+===========
+
+The core holds 69 clusters of spare cells for metal-only revisions, so that every logic cell has
+one within 150 um. Each cluster has two inverters, two NAND2, two NOR2, an AND-OR-invert gate,
+a multiplexer, an XOR, a buffer of drive 4 and two scan flops with reset, with every gate input
+tied to the cluster's tie-high or tie-low cell. The cells are named ``spare_N_*``, N being the
+cluster, and the back-end document gives their place and ties. The spare flops are in the scan
+chains and the tester's chain file like any other flop, so a flop taken into use needs no new
+test program. A metal-only revision keeps every layer up to Cont, including the front-end fill,
+and changes only the metal and via layers from Metal1 upward.
+
 Process monitor keep-out
 ========================
 

@@ -45,6 +45,12 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Objects in name order, each once. An object's handle holds its heap address,
+# so an order taken from handles can change between runs of one database.
+proc by_name {objects} {
+  return [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $objects]
+}
+
 # Names from odb carry escapes that get_pins would read as patterns.
 proc sta_pin {iterm} {
   return [sta::find_pin [$iterm getName]]
@@ -356,7 +362,7 @@ proc port_registers {ports} {
       lappend flops [[sta::sta_to_db_pin $pin] getInst]
     }
   }
-  return [lsort -unique $flops]
+  return [by_name $flops]
 }
 
 # The in_ready flop and the other flop that in_valid reaches share one
@@ -369,7 +375,7 @@ foreach pin [get_fanin -to [get_ports in_ready] -startpoints_only -flat -trace_a
     lappend ready_flops [[sta::sta_to_db_pin $pin] getInst]
   }
 }
-set ready_flops [lsort -unique [concat $ready_flops [port_registers in_valid]]]
+set ready_flops [by_name [concat $ready_flops [port_registers in_valid]]]
 set data_points {}
 set ready_points {}
 set other_points {}
@@ -497,7 +503,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   set swapped 0
-  foreach inst [lsort -unique $drivers] {
+  foreach inst [by_name $drivers] {
     set index [lsearch -exact $leaf_strength [[$inst getMaster] getName]]
     if {$index >= 0 && $index < [llength $leaf_strength] - 1} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_strength [expr {$index + 1}]]]
@@ -681,7 +687,7 @@ set memory_lead 0.25
 set tap_buffer_delay 0.24
 set wire_delay_per_um 0.0002
 set tap_index 0
-foreach memory [lsort -unique [lmap item $memory_pins {[lindex $item 0] getInst}]] {
+foreach memory [by_name [lmap item $memory_pins {[lindex $item 0] getInst}]] {
   set pins {}
   foreach item $memory_pins {
     if {[[lindex $item 0] getInst] eq $memory} {
@@ -804,7 +810,7 @@ note "core flops and memories: [spread $core_sinks]"
 foreach gate $gates {
   note "group of [plain [$gate getName]]: [spread [dict get $group_flops $gate]]"
 }
-foreach memory [lsort -unique [lmap item $memory_pins {[lindex $item 0] getInst}]] {
+foreach memory [by_name [lmap item $memory_pins {[lindex $item 0] getInst}]] {
   set pins {}
   foreach item $memory_pins {
     if {[[lindex $item 0] getInst] eq $memory} {

@@ -1,6 +1,6 @@
 # DFT: shift groups by location, eight scan chains and their lockup latches
 
-set stage_input 5_gpl.odb
+set stage_input 5_spares.odb
 source [file join [file dirname [info script]] open.tcl]
 
 set report [open $build/reports/5_dft.rpt w]

@@ -94,21 +94,30 @@ proc unroute_changed {before} {
 if {$step eq "check"} {
 
   # Design rules on the parasitics extracted after the ECO's reroute. The
-  # pads' own pins are left out, since the board load breaks their Liberty
-  # limits by design and sign-off holds them to their tables instead.
+  # pads' board-facing pins are left out, since the board load breaks their
+  # Liberty limits by design and sign-off holds them to their tables instead.
   # Clock pins are held to 150 ps at the typical corner as sign-off does.
+  # Slew and capacitance count from 90% of the limit, the guard band
+  # against sign-off's reading.
   read_spef $build/9_eco_$corners.spef
   set misses 0
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_eco_rules_$corners.rpt
-  set file [open $build/reports/9_eco_rules_$corners.rpt]
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $build/reports/9_eco_loads_$corners.rpt
+  set file [open $build/reports/9_eco_loads_$corners.rpt]
   foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \((MET|VIOLATED)\)} $line -> name limit value]} {
       set pin [sta::find_pin $name]
-      if {$pin ne "NULL" && $pin ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isPad]} {
+      set iterm [expr {$pin in {NULL {}} ? "NULL" : [sta::sta_to_db_pin $pin]}]
+      if {$value <= 0.9 * $limit || $iterm in {NULL {}} || [[$iterm getMTerm] getName] eq "pad"} {
         continue
       }
       incr misses
-    } elseif {[regexp {^(\S+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)} $line -> name limit]} {
+    }
+  }
+  close $file
+  report_check_types -max_fanout -violators > $build/reports/9_eco_rules_$corners.rpt
+  set file [open $build/reports/9_eco_rules_$corners.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)} $line -> name limit]} {
       # Fanout counts no antenna diode, as in sign-off.
       set pin [sta::find_pin $name]
       if {$pin eq "NULL" || $pin eq ""} {
@@ -136,10 +145,12 @@ if {$step eq "check"} {
     }
   }
   # Setup counts at the slow corner and hold at the fast one, as in the
-  # repair steps.
+  # repair steps, each against its guard band. The extraction matches
+  # sign-off's, and the bands leave room for what it still reads worse.
   set slack_misses 0
   set check [dict get {slow max typ "" fast min} $corners]
-  if {$check ne "" && [sta::time_sta_ui [sta::worst_slack_cmd $check]] < 0} {
+  set guard [dict get {slow 0.10 typ 0 fast 0.03} $corners]
+  if {$check ne "" && [sta::time_sta_ui [sta::worst_slack_cmd $check]] < $guard} {
     set slack_misses 1
   }
   note [format "rules after the ECO (%s): %d pin misses, %d clock pins over 150 ps, %s" $corners \
@@ -165,7 +176,7 @@ if {$step eq "setup"} {
   }
   set before_pins [net_pins]
   slacks "routed (slow)"
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 15 -cap_margin 15
   slacks "design rules (slow)"
 
   # repair_design leaves slew and capacitance misses on some routed nets,
@@ -196,47 +207,12 @@ if {$step eq "setup"} {
     close $file
     set swapped 0
     set buffered 0
-    dict for {name output} $drivers {
-      set inst [$output getInst]
-      set stronger_master ""
-      if {[regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} {
-        foreach stronger {2 4 8 16} {
-          set master [[ord::get_db] findMaster ${kind}_$stronger]
-          if {$stronger > $drive && $master ne "NULL"} {
-            set stronger_master $master
-            break
-          }
-        }
+    foreach name [lsort [dict keys $drivers]] {
+      switch [strengthen [dict get $drivers $name] eco_slew_${round}_$buffered] {
+        swapped {incr swapped}
+        buffered {incr buffered}
+        default {note "slew round $round: no timing net for $name"}
       }
-      if {$stronger_master ne ""} {
-        $inst swapMaster $stronger_master
-        incr swapped
-        continue
-      }
-
-      # A cell with no stronger kind, or a memory output, gets a buffer
-      # right at its output pin, which takes all of its loads.
-      set loads {}
-      foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [sta::find_pin [$iterm getName]]
-        }
-      }
-      lassign [$output getAvgXY] found x y
-      if {!$found} {
-        set box [$inst getBBox]
-        set x [$box xMax]
-        set y [$box yMin]
-      }
-      set net [sta::find_net [[$output getNet] getName]]
-      if {$net eq "NULL" || $net eq ""} {
-        note "slew round $round: no timing net for [$inst getName]"
-        continue
-      }
-      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name eco_slew_${round}_$buffered
-      incr buffered
     }
     note "slew round $round: $swapped drivers swapped for stronger cells, $buffered buffered"
     if {$swapped + $buffered == 0} {
@@ -246,8 +222,16 @@ if {$step eq "setup"} {
 
   # Pin swaps are left out: on a rerouted database one stopped this stage
   # with a segmentation fault in the global router's dirty-net list (r11).
-  repair_timing -setup -setup_margin 0.02 -max_passes 2000 -skip_pin_swap
+  repair_timing -setup -setup_margin 0.13 -max_passes 2000 -skip_pin_swap
   slacks "repaired (slow)"
+  for {set round 0} {$round < 2} {incr round} {
+    set slow_stages [speed_slow_stages 0.3 0.6]
+    note "slow stages round $round: $slow_stages gates within 0.3 ns of the worst with over 0.6 ns of slew"
+    if {$slow_stages == 0} {
+      break
+    }
+    repair_timing -setup -setup_margin 0.13 -max_passes 2000 -skip_pin_swap -skip_buffering
+  }
 
   # Clock leaves whose pins pass leaf_slew_target on the routed wires get the
   # next stronger buffer. At the slow corner it is about 1.3 times the
@@ -270,7 +254,8 @@ if {$step eq "setup"} {
   # corner on a detour round the banks.
   set swapped 0
   set split 0
-  dict for {net_name iterms} $slow_pins {
+  foreach net_name [lsort [dict keys $slow_pins]] {
+    set iterms [dict get $slow_pins $net_name]
     set inst [[[lindex $iterms 0] getNet] getFirstOutput]
     set inst [$inst getInst]
     set index [lsearch -exact $leaf_strength [[$inst getMaster] getName]]
@@ -318,7 +303,7 @@ if {$step eq "setup"} {
   set before_pins [net_pins]
 
   slacks "routed (fast)"
-  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
   slacks "repaired (fast)"
 
   # Placed cells are locked, so that only new and resized cells move when

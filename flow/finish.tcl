@@ -68,13 +68,15 @@ if {![info exists ::env(VIEW_CORNER)]} {
 
 } else {
 
-  # Parasitics of one corner. The platform's rules are nominal, and the
-  # corners take the 11% that sign-off's extraction applies each way.
+  # Parasitics of one corner. The platform's rules are nominal. Sign-off
+  # scales capacitance alone, by 1.12 at the slow corner and 0.88 at the
+  # fast one, and keeps resistance, so the flow does the same. Scaling both
+  # by 11% read setup up to 43 ps better than sign-off on r15's layout.
   set corner $::env(VIEW_CORNER)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $build/${view_name}_$corner.spef
 
   # Liberty model of the chip at that corner. The model counts its own

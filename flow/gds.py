@@ -313,5 +313,10 @@ for cell in list(final.each_cell()):
     if cell.name.startswith("FILL_") and cell.parent_cells() == 0:
         final.delete_cell(cell.cell_index())
 
-final.write(out)
+# The stream carries no time stamps, so two builds of one layout can be
+# compared byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(out)
+save_options.gds2_write_timestamps = False
+final.write(out, save_options)
 log(f"wrote {out}")

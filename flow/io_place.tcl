@@ -176,7 +176,7 @@ foreach port $input_ports {
     lappend buffers {*}$tree
   }
 }
-set buffers [lsort -unique $buffers]
+set buffers [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
 port_note "placer buffers removed from pad paths: [llength $buffers]"
 # Objects are looked up one name at a time, since a list of escaped names
 # reaches the timer escaped once more.

@@ -137,6 +137,109 @@ foreach inst [$block getInsts] {
     incr memory_buffers
   }
 }
+
+# Reset trees
+#
+# Placement leaves each reset as chains of sg13g2_buf_1 with up to 0.95 ns
+# of slew at the slow corner. Those buffers come out, and the sinks are cut
+# by location into groups of eight, each driven by a buffer at its centre.
+# The buffers are grouped again by four, up to a root buffer beside the
+# synchronizer's bypass multiplexer.
+proc reset_loads {net} {
+  set sinks {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lassign [reset_loads [[$inst findITerm X] getNet]] inner_sinks inner_buffers
+      lappend sinks {*}$inner_sinks
+      lappend buffers $inst {*}$inner_buffers
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+proc split_points {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis [lsort -index 3 $points]]
+  set parts [expr {int(ceil([llength $points] / double($size)))}]
+  set cut [expr {int(ceil($parts / 2.0)) * $size}]
+  if {$cut >= [llength $sorted]} {
+    set cut [expr {[llength $sorted] / 2}]
+  }
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_points [lrange $sorted $cut end] $size]]
+}
+
+proc tree_buffer {master name x y loads} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_net]
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  [$inst findITerm X] connect $net
+  return [$inst findITerm A]
+}
+
+set reset_buffers_removed 0
+set reset_buffers_added 0
+foreach driver_name {u_core_reset_sync.u_bypass u_in_reset_sync.u_bypass u_ring_reset_sync.u_bypass} {
+  set driver [$block findInst $driver_name]
+  set root [[$driver findITerm X] getNet]
+  lassign [reset_loads $root] sinks buffers
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm [$iterm getName]]
+    $iterm disconnect
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    incr reset_buffers_removed
+  }
+  set prefix [lindex [split $driver_name .] 0]_tree
+  set level 0
+  set size 8
+  set master sg13g2_buf_2
+  while {[llength $points] > 1} {
+    set next {}
+    set index 0
+    foreach group [split_points $points $size] {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+      set name ${prefix}_${level}_$index
+      set input [tree_buffer $master $name $x $y [lmap point $group {lindex $point 2}]]
+      lappend next [list $x $y $input $name]
+      incr index
+      incr reset_buffers_added
+    }
+    set points $next
+    incr level
+    set size 4
+    set master [expr {[llength $points] > 4 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+  }
+  [lindex $points 0 2] connect $root
+}
 }
 estimate_parasitics -placement
 
@@ -170,17 +273,18 @@ proc cell_area {} {
 if {$step eq "setup"} {
 
 slacks "after tree"
+note "reset trees: $reset_buffers_removed buffers removed, $reset_buffers_added placed"
 note "memory input buffers: $memory_buffers, for pins more than $memory_reach um from another pin of their net"
 
 # Design rules on the nets that the tree and the moves changed
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 15
 slacks "rules"
 
 # Setup at the slow corner
 #
 # Both corners are loaded, so setup repair works on the slow one, where
 # every setup path is worst.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -verbose
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 10000 -verbose
 slacks "setup"
 
 # Setup repair can string dozens of single-fanout buffers along one side
@@ -214,9 +318,21 @@ note "buffers inside setup repair chains: [llength $chained]"
 if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffering -verbose
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 10000 -skip_buffering -verbose
   slacks "setup again"
 }
+
+# Slow stages near the critical path
+for {set round 0} {$round < 3} {incr round} {
+  set changed [speed_slow_stages 0.3 0.6]
+  note "slow stages round $round: $changed gates within 0.3 ns of the worst with over 0.6 ns of slew"
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 2000 -skip_buffering
+}
+slacks "slow stages"
 
 detailed_placement
 check_placement -verbose
@@ -236,7 +352,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 set area_before [cell_area]
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8 -verbose
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 8 -verbose
 set hold_area 0.0
 set hold_cells 0
 foreach inst [$block getInsts] {

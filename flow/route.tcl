@@ -57,8 +57,8 @@ if {$step eq "global"} {
   # that run to -0.35 ns, and the ECO stage repairs the rest on the routed
   # wires.
   for {set round 0} {$round < 2 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < -0.05} {incr round} {
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.05 -max_passes 2000
+    repair_design -slew_margin 15 -cap_margin 15
+    repair_timing -setup -setup_margin 0.15 -max_passes 2000
     detailed_placement
     check_placement -verbose
     global_route -congestion_report_file $build/reports/8_1_congestion.rpt

@@ -721,8 +721,8 @@ IR drop maps (VDD left, VSS right), func workload and shift workload:
 r15: one ``make signoff`` from a clean clone, both levels in the same run
 =========================================================================
 
-Aim. Issue 8 asks for SIGNOFF PASS for ``kilim`` and its shift-workload variant from one
-``make signoff`` at one commit. In r14 the variant had run lock, power and IR drop only, and its
+Aim. SIGNOFF PASS for ``kilim`` and its shift-workload variant from one ``make signoff`` at
+one commit. In r14 the variant had run lock, power and IR drop only, and its
 full pass came from a separate run. From 0d2c452 the Makefile runs the variant in full with
 ``--record``; r15 is the first ``make signoff`` with that change. Nothing of the design, the
 constraints or the flow changed between d07e9b0 and 9826847 (only the Makefile's sign-off
@@ -812,3 +812,40 @@ The layout picture (``flow/picture.py`` on r15's ``final.def``) and the IR drop 
 ``scripts/ir_report.py`` came out byte for byte the same as r14's files, so r14's pictures
 stand for r15 and no copies are committed: ``runs/pictures/r14_final.png``,
 ``runs/pictures/r14_ir_func.png`` and ``runs/pictures/r14_ir_shift.png``.
+
+r16: release 1.2 rebuilt from a clean clone
+===========================================
+
+Aim. A release must build again from the committed files and pass again. This run rebuilt
+release 1.2 as a new user would. Its build folder was not kept, so the figures below come from
+its log and reports as read at the time, and nothing of it can be read again.
+
+The run. ``make signoff THREADS=8`` on a clean clone of 378342c (the design, constraints and
+flow of 9826847; the later commits touch documents only) first stopped after 80 minutes of
+flow at ``scan-negative``, because pytest was not installed. With pytest installed as
+``.ci/run`` installs it, the run went on from there on the same build and ended with::
+
+   SIGNOFF FAIL kilim: 27 passed; failed: slack, electrical
+   SIGNOFF FAIL kilim-shift: 27 passed; failed: slack, electrical
+   OWN CHECKS PASS: 9 passed, 0 failed, 0 expected (signoff/pending), 1 not applicable
+
+- Slack: func setup at the slow corner -0.003 ns, from ``u_compressor.in_word[6]`` to
+  ``u_compressor.buffer_words[219]/D``. The path's largest stage is an ``sg13g2_nand3_1``
+  (``_73410_``) driving 105.7 fF with a 1.43 ns output slew and 1.18 ns of delay. Four more
+  endpoints had under 25 ps.
+- Electrical: capacitance at the slow corner in all three modes, ``u_compressor.u_match.cmp_w1a[15]``
+  Q at 301.3 fF against a limit of 300 fF.
+- The flow's own ECO ended at +0.026 ns of setup and no capacitance miss, so sign-off read the
+  same layout 29 ps worse than the flow. In r14 the flow read +0.045 ns and sign-off +0.028 ns.
+- The layout is not r15's: routed setup at the slow corner -1.515 ns against -1.513 ns, cell
+  area 884,431 um2 against 884,262 um2, wire length 2,550,970 um against 2,549,960 um. The first
+  differing stage is not known from this run. The tree stage's order of the memory taps by
+  object handle (r15) is the likely first cause.
+
+Diagnosis. Release 1.2 passed once, in r15, and did not pass when it was rebuilt. Two faults
+lie behind this. The flow does not repeat, so a rebuild gives another layout, and release 1.2
+had 28 ps of setup margin and no capacitance margin at sign-off, so a layout a few picoseconds
+worse fails. The flow also judged its ECO on parasitics scaled differently from sign-off's,
+which hid about 20 ps of the difference. The make target also started the flow without
+checking for the tools that its later steps need. The fixes are in r17 and the release run that
+follows it.

@@ -620,6 +620,153 @@ if {$stitched == 0} {
   result scan_chains [expr {[llength $chain_faults] == 0}] "lengths $lengths [join $chain_faults {; }]"
 }
 
+# Spare cells
+#
+# Spares are named spare_N_*, N being the cluster. Each cluster holds the
+# kinds below, and its gates take every input from its own tie cells and
+# drive nothing. Together they are 1% to 2% of the cell area, and every
+# logic cell lies within 150 um of a cluster's centre.
+set spare_kinds {
+  inverter {^sg13g2_inv_} 2
+  nand {^sg13g2_nand2_} 2
+  nor {^sg13g2_nor2_} 2
+  and_or {^sg13g2_(a21oi|o21ai)_} 1
+  mux {^sg13g2_mux2_} 1
+  xor {^sg13g2_xn?or2_} 1
+  buffer {^sg13g2_buf_4$} 1
+  flop {^sg13g2_sdfrbpq?_} 2
+  tie_high {^sg13g2_tiehi$} 1
+  tie_low {^sg13g2_tielo$} 1
+}
+set spare_reach_limit 150.0
+set spare_share_limits {0.01 0.02}
+
+set spare_clusters [dict create]
+set spare_area 0.0
+set logic_points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} {
+    continue
+  }
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+    dict lappend spare_clusters $cluster $inst
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  } elseif {![regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
+    set box [$inst getBBox]
+    lappend logic_points [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+
+proc spare_kind {master_name} {
+  foreach {kind pattern count} $::spare_kinds {
+    if {[regexp $pattern $master_name]} {
+      return $kind
+    }
+  }
+  return other
+}
+
+set kind_totals [dict create]
+set spare_faults {}
+set centres {}
+dict for {cluster insts} $spare_clusters {
+  set found [dict create]
+  set ties {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set kind [spare_kind [[$inst getMaster] getName]]
+    dict incr found $kind
+    dict incr kind_totals $kind
+    if {$kind in {tie_high tie_low}} {
+      lappend ties $inst
+    }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  }
+  lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  foreach {kind pattern count} $spare_kinds {
+    set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+    if {$have < $count} {
+      lappend spare_faults "cluster $cluster has $have $kind, $count needed"
+    }
+  }
+  if {[dict exists $found other]} {
+    lappend spare_faults "cluster $cluster has [dict get $found other] cells of no spare kind"
+  }
+
+  # Inputs from the cluster's own ties, outputs open
+  foreach inst $insts {
+    set name [$inst getName]
+    set kind [spare_kind [[$inst getMaster] getName]]
+    if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+      lappend spare_faults "$name is not do-not-touch"
+    }
+    if {$kind eq "flop" && [$inst isDoNotTouch]} {
+      lappend spare_faults "$name is do-not-touch, which stops the tree builder"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend spare_faults "$name/$pin is open"
+          continue
+        }
+        if {$kind eq "flop" && $pin ne "D"} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [lsearch -exact $ties [$driver getInst]] < 0} {
+          lappend spare_faults "$name/$pin is not on a tie of its cluster"
+        }
+      } elseif {$kind ni {flop tie_high tie_low} && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend spare_faults "$name/$pin drives [expr {[llength [$net getITerms]] - 1}] pins"
+      }
+    }
+  }
+}
+
+set kind_text [join [lmap {kind pattern count} $spare_kinds {
+  format "%s %d" $kind [expr {[dict exists $kind_totals $kind] ? [dict get $kind_totals $kind] : 0}]
+}] ", "]
+if {[dict size $spare_clusters] == 0} {
+  lappend spare_faults "no spare cells"
+}
+result spare_clusters [expr {[llength $spare_faults] == 0}] \
+  "[dict size $spare_clusters] clusters ($kind_text) [join [lrange $spare_faults 0 4] {; }]"
+
+set share [expr {$spare_area / $cell_area}]
+lassign $spare_share_limits share_min share_max
+result spare_area [expr {$share >= $share_min && $share <= $share_max}] \
+  [format "%.0f um2, %.2f%% of %.0f um2 of cells (%.0f%% to %.0f%%)" $spare_area [expr {100 * $share}] \
+  $cell_area [expr {100 * $share_min}] [expr {100 * $share_max}]]
+
+set farthest 0.0
+set farthest_point {}
+foreach point $logic_points {
+  lassign $point x y
+  set best 1e9
+  foreach centre $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  if {$best > $farthest} {
+    set farthest $best
+    set farthest_point $point
+  }
+}
+result spare_reach [expr {[llength $centres] > 0 && $farthest <= $spare_reach_limit}] \
+  [format "farthest of %d logic cells %.1f um from a cluster, at (%s) (limit %.0f um)" \
+  [llength $logic_points] $farthest [join [lmap value $farthest_point {format %.0f $value}] " "] $spare_reach_limit]
+
 # Verdict
 set expected {}
 set pending $root/signoff/pending

@@ -2,7 +2,8 @@
 # The project's own sign-off checks on the final views, each run to its end
 #
 # Paths default to build/kilim and may be set: BUILD, FINAL_ODB, FINAL_V,
-# FINAL_GDS, SPEF_SLOW, SPEF_FAST, CHAINS (the tester's chain definition)
+# FINAL_GDS, SPEF_SLOW, SPEF_FAST, CHAINS (the tester's chain definition),
+# SIGNOFF_BUILD (the sign-off runs, for their slack figures)
 # and WORK for the checks' own files. A failing step whose key (own_STEP)
 # stands in signoff/pending, or in the file that CHECK_PENDING names, counts
 # as expected. A listed step that passes fails, so the list stays true.
@@ -93,6 +94,18 @@ step scan_shift python3 scripts/scan_shift_sim.py "$netlist" "$chains" --workdir
 
 # Keep-out and TopMetal2 spacing on the filled GDS
 step gds "${PYTHON_EXE:-python3}" scripts/check_gds.py "$gds" --odb "$odb"
+
+# Guard band: sign-off's setup and hold in every mode, and every core pin's
+# slew and capacitance on the hand-off parasitics, whose extraction is
+# sign-off's
+signoff_build=${SIGNOFF_BUILD:-build/signoff}
+step margins bash -c 'for corner in slow fast; do
+    CHECK_DB="$1" CHECK_SPEF="$2/kilim_$corner.spef" CHECK_CORNER=$corner SDC_FILE=constraints/kilim_func.sdc \
+      LOADS_OUT="$3/loads_$corner.tsv" openroad -no_init -exit scripts/check_margins.tcl > "$3/loads_$corner.log" 2>&1 ||
+      { tail -5 "$3/loads_$corner.log"; exit 1; }
+  done
+  python3 scripts/check_margins.py --report "$4/kilim/report.json" --report "$4/kilim-shift/report.json" \
+    --loads "$3/loads_slow.tsv" --loads "$3/loads_fast.tsv"' margins "$odb" "$build" "$work" "$signoff_build"
 
 # Pin sides, starting utilization and the rest of the floorplan targets
 step floorplan env CHECK_DB="$odb" openroad -no_init -exit scripts/check_floorplan.tcl

@@ -88,7 +88,7 @@ with both corners loaded, where it is worst, at the slow corner. Setup repair ca
 single-fanout buffers along one side path, so chains of three or more are removed after the
 first pass, and a second pass sizes and clones instead.
 
-Hold is repaired in a session of its own with the fast corner alone, at a margin of 0.03 ns.
+Hold is repaired in a session of its own with the fast corner alone, at a margin of 0.06 ns.
 With both corners loaded, the clocks generated on the test clock multiplexers take the slow
 corner's latency at the fast corner as well (about 3.0 ns where the fast corner gives 1.6 ns),
 and hold repair then padded the test paths into the ``in_clk`` and ``ring_clk`` domains by
@@ -181,6 +181,75 @@ fillers, corners or bond pads) beside the one with every cell (``kilim_physical.
 SDC of each mode, and the tester's chain file is written from ``kilim.v``. ``make readback``
 reads every view back with the tool that consumes it, one session per corner and mode.
 
+Spare cells
+-----------
+
+``flow/spares.tcl`` runs between global placement and the DFT stage. It reads ``5_gpl.odb``,
+adds spare-cell clusters for later metal-only changes and writes ``5_spares.odb``, which the
+DFT stage reads. Every cluster holds the cells below, about 238 um2, in three rows about 24 um
+wide. Its instances are named ``spare_N_KIND_I`` (N the cluster), and its ties
+``spare_N_tie_high`` and ``spare_N_tie_low``.
+
+============================ ========= ===================================
+cell                         count     input tie
+============================ ========= ===================================
+``sg13g2_inv_1``             2         low
+``sg13g2_nand2_1``           2         high
+``sg13g2_nor2_1``            2         low
+``sg13g2_a21oi_1``           1         high
+``sg13g2_mux2_1``            1         low
+``sg13g2_xor2_1``            1         low
+``sg13g2_buf_4``             1         high
+``sg13g2_sdfrbpq_1``         2         D low
+``sg13g2_tiehi``             1
+``sg13g2_tielo``             1
+============================ ========= ===================================
+
+Every gate input of a cluster is tied to its one tie-high or one tie-low cell, and the gate
+outputs stay open. Gates and ties are do-not-touch, so repair neither removes them nor buffers
+their tie nets. OpenSTA treats a tie net as a constant and checks no fanout limit on it, so the
+13 loads of a tie-low cell are allowed. The spare flops are ordinary scan flops. Each takes the
+clock and the reset of the nearest core flop that has a synchronized reset, and the DFT stage
+then moves it to the shift group that owns its place, counts it there and stitches it into that
+group's chains, so it is in the tester's chain file. Its D input is on the cluster's tie-low
+net. The flops are left free of do-not-touch, because the tree builder must reconnect their
+clock pins.
+
+Clusters sit on a staggered grid of 240 um pitch, which leaves no point more than 139 um from a
+node. A node on a macro, in a halo or within 25 um of a macro's pin edge moves to the nearest
+free rows within half a pitch, or is dropped. The decoder's parser and issue stages, the
+compressor's match unit and the register ring get one more cluster each at the centre of their
+cells. Further clusters then fill the gaps, each at the free place that brings the most logic
+cells within 145 um, and grid or fill clusters that are not needed are taken out again. The
+rows beside each signal pad count as logic, since detailed placement moves the port registers
+there. The keep-out has no rows, so no cluster enters it. The clusters are placed, not fixed,
+and detailed placement legalizes them.
+
+With r15's global placement as input the stage placed 69 clusters, and the floorplan check and
+the scan checks read the following on the detailed placement.
+
+================================= ===================================================
+figure                            value
+================================= ===================================================
+clusters                          69 (138 flops, 690 gates, 138 ties)
+spare area                        16,400 um2, 1.98% of the placed cell area
+farthest logic cell               147.1 um from the nearest cluster's centre
+shift groups                      1,757, 1,756, 1,756 and 1,756 flops (25.0% each)
+chain lengths                     879 and 7 x 878 flops
+================================= ===================================================
+
+The area share is at the top of its range of 1% to 2%. It falls as the clock tree and repair
+add cells, but smaller clusters in the narrow channels would give it more room.
+
+A metal-only change keeps every front-end layer and the contacts (NWell, Activ, GatPoly, the
+implants and Cont) and the front-end fill as released, and changes only Metal1 to TopMetal2 and
+their vias. It lists the ``spare_*`` cells near the logic to be changed, disconnects the inputs
+it needs from the tie nets and connects them and the outputs to the new nets, and then routes
+only the nets it touched (``global_route -start_incremental``, the edits, ``odb::dbWire_destroy``
+on each touched net, ``global_route -end_incremental`` and ``detailed_route``). A spare flop
+taken into use keeps its clock, reset and scan connections, and its Q still drives the next
+cell of its chain, so the chain file stays valid.
+
 ECO
 ---
 
@@ -208,6 +277,71 @@ and on the same database with the guides cleared, with the fill left in and with
 route first (which makes the resizer take the global routes as parasitics instead). A round
 that stops so leaves the database of the round before, which is complete, and the stage goes
 on. In r13 two rounds ended with no miss and no such stop.
+
+Margin against sign-off
+-----------------------
+
+The flow judges its last ECO round on its own extraction, and sign-off extracts the final
+layout again. We measured how far the two readings lie apart on r15's final database, one
+OpenROAD session per corner with the func SDC and every endpoint timed
+(``scripts/timing_correlation.tcl``). On sign-off's own SPEF the session gives sign-off's
+slack at every endpoint, to the picosecond, so the session itself adds nothing. On the SPEF
+that the flow wrote for the same layout it read as follows:
+
+================================ ============================ ============================
+reading against sign-off         flow's SPEF in r15           flow's SPEF now
+================================ ============================ ============================
+setup, slow, 287 endpoints       0.2 to 43.4 ps better,       within 0.5 ps
+under 1 ns                       19.4 ps on average
+hold, fast, 12,844 endpoints     15.3 ps worse to 16.9 ps     within 0.4 ps
+under 0.3 ns                     better
+worst setup, slow                +0.045 ns (sign-off +0.028)  +0.028 ns
+worst hold, fast                 +0.030 ns (sign-off +0.028)  +0.028 ns
+pin capacitance and slew         up to 3.3% of the limit      equal
+================================ ============================ ============================
+
+Both sides use the kit's pattern rules, the same via resistances and the SDC's 5% derates, and
+both count the antenna diodes' pin capacitance. The difference was the corner scaling. The
+flow scaled resistance and capacitance by 1.11 at the slow corner and 0.89 at the fast one.
+Sign-off scales capacitance alone, by 1.12 and 0.88, and keeps the resistance. The flow now
+does the same (``flow/finish.tcl``), so the ECO rounds, the hand-off SPEF and sign-off read one
+figure.
+
+With the extraction matched, what is left between the flow's last check and sign-off is the
+ECO stopping short of its target, and a rebuild of the flow landing a few picoseconds
+elsewhere (r16 read 31 ps worse than r15 at sign-off). The guard band covers that:
+
+========================= ====================== =========================================
+item                      band at sign-off       flow setting
+========================= ====================== =========================================
+setup, slow, every mode   at least +0.10 ns      repair after the tree and on the global
+                                                 routes at 0.15 ns, ECO at 0.13 ns, and the
+                                                 ECO rounds go on while the slow corner
+                                                 reads under +0.10 ns
+hold, fast, every mode    at least +0.03 ns      repair after the tree at 0.06 ns, ECO at
+                                                 0.05 ns, rounds while under +0.03 ns
+slew and capacitance      at most 90% of the     ``repair_design`` margins of 15%, and the
+                          limit on core pins     ECO rounds count every core pin over 90%
+========================= ====================== =========================================
+
+The pads' board-facing pins keep the 10 pF of the requirements and stay outside the 90% rule.
+The own check ``margins`` holds the final layout to the band: it reads sign-off's slack figures
+of both runs and every core pin's slew and capacitance on the hand-off SPEF
+(``scripts/check_margins.py``). On r15 it fails, with func setup at +0.028 ns, hold at +0.028
+ns in every mode, and 15 core pins over 90%.
+
+Slow stages are sized up in repair. After setup repair every gate on a path within 0.3 ns of
+the worst whose output slew passes 0.6 ns at the slow corner takes the next stronger cell of its
+kind, or a buffer at its output, and setup repair runs again, for up to three rounds. The ECO
+does the same on the routed wires. r16's failing path had an ``sg13g2_nand3_1`` with a 1.43 ns
+slew into 105.7 fF.
+
+The core reset was left by placement as chains of ``sg13g2_buf_1`` up to nine deep, with up
+to 0.95 ns of slew at the slow corner. Repair now takes those buffers out and builds each reset
+as a tree. The sinks are cut by location into groups of at most eight, each driven by an
+``sg13g2_buf_2`` at its centre, the buffers are grouped again by four (``sg13g2_buf_4``), and
+one ``sg13g2_buf_8`` beside the synchronizer's bypass multiplexer drives the top. On r15's tree
+stage that replaced 76 buffers with 85.
 
 Closure notes
 -------------
@@ -271,3 +405,59 @@ hold buffers after repair         252 cells, 0.49% of cell area
 
 The port registers sit about 0.4 ns ahead of their domain's mean, inside the plan's 0.5 ns but
 outside sign-off's 300 ps, so they are registers clocked apart for pin timing.
+
+Repeatable stages
+-----------------
+
+A stage run twice on one input database must write the same database. In Tcl an OpenDB object
+is a SWIG handle such as ``_a8015b92b6550000_p_odb__dbInst``, which holds the object's heap
+address with its lowest byte first. Sorting handles therefore gives an order that moves
+whenever the heap is laid out differently, for example after another allocation ahead of
+``read_db``. Where such an order decides a name or a place, two builds of one commit can
+differ. The flow now sorts objects by name wherever it needs an order of its own:
+
+======================================= ============================== ============================
+site                                    what the order decided         fix
+======================================= ============================== ============================
+``cts.tcl``, ``port_registers``         in_clk data and valid flops    sorted by instance name
+``cts.tcl``, in_ready flops             order of moves to the pad      sorted by instance name
+``cts.tcl``, leaf slew                  order of leaf buffer swaps     sorted by instance name
+``cts.tcl``, memory clock taps          ``memory_clock_N`` names       sorted by instance name
+``cts.tcl``, memory report              line order in ``7_cts.rpt``    sorted by instance name
+``io_place.tcl``, placer buffers        order given to remove_buffers  sorted by instance name
+``gds.py``, GDS header                  time stamps in the stream      written without them
+======================================= ============================== ============================
+
+The other scripts were read for the same fault. Their dictionaries keyed by handles are only
+looked up, never walked. Loops over a block's instances, nets, pins and rows follow the
+database's own order, which ``read_db`` restores exactly. Sorts by coordinate use Tcl's stable
+sort, so ties keep that order, and file lists are sorted by name.
+
+To show the fault, each affected stage was run again from the r15 build's saved input, with
+the script before and after the fix. A wrapper allocated a number of strings of 20 to 27 kB
+before sourcing the stage script, which moved the database on the heap. The clock tree stage
+gave these databases:
+
+=================== ============ ================ ====================================
+script              strings      ``7_1_cts.odb``  ``memory_clock_0`` drives
+=================== ============ ================ ====================================
+before the fix      0            ``339ec919``     rotator bank 3
+before the fix      60           ``f3da8ba0``     history
+before the fix      137          ``339ec919``     rotator bank 3
+after the fix       0, 60, 137   ``dc2ef1da``     chain table
+=================== ============ ================ ====================================
+
+The databases before the fix differ only in which memory each ``memory_clock_N`` buffer and
+its net serve. The tree, the tap nets and every placement are the same, so the fix changes
+names and nothing else. The detailed placement stage gave one database in all four runs, the
+same as r15's, because on this design the list at ``io_place.tcl`` holds a single buffer. The
+same wrapper shows that the handle order of the 5,637 buffers in ``5_dft.odb`` does change
+with the heap, so the fault stays latent there until a second placer buffer sits on a pad path.
+
+Two builds are compared with ``make compare-builds A=DIR B=DIR``, which checks each stage's
+database, the final DEF and netlist, and the GDS in flow order and names the first stage that
+differs. Run directly with ``--def-diff``, ``scripts/compare_builds.py`` also prints the start
+of a diff of that database's DEF from both builds, which names the objects that moved. A database is compared byte for byte, since OpenDB writes no time into it (``read_db``
+and ``write_db`` reproduce r15's ``6_dpl.odb`` exactly). KLayout writes the time into each
+``BGNLIB`` and ``BGNSTR`` record, so the comparison zeroes those fields, and ``gds.py`` now
+writes the final GDS without them.

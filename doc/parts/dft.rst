@@ -128,7 +128,7 @@ in shift and take no part in a chain.
 The DFT stage
 -------------
 
-``flow/dft.tcl`` reads ``5_gpl.odb`` and writes ``5_dft.odb`` and ``reports/5_dft.rpt``
+``flow/dft.tcl`` reads ``5_spares.odb`` (global placement with the spare cells) and writes ``5_dft.odb`` and ``reports/5_dft.rpt``
 (flops per group and chain, lockup latches, memories by group, the scan enable tree and the
 wire along each chain). Detailed placement reads ``5_dft.odb`` and legalizes the new cells. The
 stage stops with an error if a gate, a clock mux or a scan-out multiplexer is missing, if a

@@ -319,13 +319,15 @@ floorplan        die, core, tracks, pad ring, macros, keep-out, ties (``2_floorp
 scan             scan replacement (``3_scan.odb``)
 pdn              power grid (``4_pdn.odb``)
 global-place     global placement (``5_gpl.odb``)
+spares           spare-cell clusters for metal-only changes (``5_spares.odb``)
 dft              shift groups, chains, lockup latches, scan enable (``5_dft.odb``)
 place            the above, then port registers, repair and detailed placement (``6_dpl.odb``)
 placed-timing    slow-corner func timing with placement parasitics (``reports/placed_timing.rpt``)
 picture          layout picture (``reports/kilim_placed.png``)
 check            the floorplan and scan targets on ``6_dpl.odb``
-check-negative   the check on two broken copies, which must fail: one with a window bank moved
-                 into the keep-out, one with chains stitched 17% apart in length
+check-negative   the check on three broken copies, which must fail: one with a window bank moved
+                 into the keep-out, one with chains stitched 17% apart in length, one with a
+                 spare cluster short of its multiplexer
 scan-negative    the scan scripts on broken copies of a small netlist (``tests/scan``)
 scan-check       scan-negative, then on a netlist written from ``6_dpl.odb``: the shift group
                  check, the tester's chain definition (``scan/chains.txt``) and the shift

@@ -18,7 +18,10 @@ variant `kilim-shift`.** `make signoff` ran once from a clean clone of it (run r
 r14) differs from it only in the Makefile's sign-off target, which then ran the variant for lock,
 power and IR drop only, and in documents; r15's routed and final databases are byte for byte r14's, so the picture
 above (made from r14's DEF) is r15's layout too. Release 1.0 (446582b, run r13) had failed on
-Metal2 density in one window. The README's figures are r15's.
+Metal2 density in one window. The README's figures are r15's. Release 1.2 passed once and did
+not pass when it was rebuilt: `make signoff` on a clean clone of its design (run r16) gave
+SIGNOFF FAIL for both levels, with func setup at -0.003 ns and one pin at 301.3 fF against
+300 fF, because the flow did not repeat and the release had almost no margin at sign-off.
 
 ## Targets and results
 
