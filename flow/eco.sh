@@ -30,6 +30,7 @@ extract slow 8_2_route.odb
 extract fast 8_2_route.odb
 repair 8_2_route
 
+previous=""
 for round in $(seq 1 $eco_rounds); do
   misses=0
   for corner in slow typ fast; do
@@ -41,6 +42,14 @@ for round in $(seq 1 $eco_rounds); do
   if [ "$misses" = 0 ] || [ "$round" = "$eco_rounds" ]; then
     break
   fi
+
+  # A round that left as many misses as the one before stops the ECO, since
+  # the misses that remain are ones that repair does not reach.
+  if [ -n "$previous" ] && [ "$misses" -ge "$previous" ]; then
+    echo "ECO round $round left as many misses as round $((round - 1)); the ECO stops here"
+    break
+  fi
+  previous=$misses
   cp "$BUILD_DIR/9_eco.odb" "$BUILD_DIR/9_eco_kept.odb"
   if ! repair 9_eco; then
     echo "ECO round $((round + 1)) stopped; the database of round $round stands"

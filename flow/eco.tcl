@@ -27,7 +27,9 @@ if {$step eq "setup"} {
 source [file join [file dirname [info script]] open.tcl]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Routing adds antenna diodes, which repair_design counts as loads, and the
+# sg13g2_buf_1 it put on such nets in r17 broke the 300 fF limit once routed.
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set_propagated_clock [all_clocks]
 set report [open $build/reports/9_eco.rpt [expr {$step eq "setup" && $eco_input eq "8_2_route" ? "w" : "a"}]]
 
@@ -179,16 +181,18 @@ if {$step eq "setup"} {
   repair_design -slew_margin 15 -cap_margin 15
   slacks "design rules (slow)"
 
-  # repair_design leaves slew and capacitance misses on some routed nets,
-  # such as long ones to and from a memory. Each such driver is swapped for
-  # the next stronger cell of its kind, or buffered at its pin where there
-  # is none, in up to three rounds.
+  # repair_design leaves pins over 90% of their slew or capacitance limit
+  # on some routed nets, such as long ones to and from a memory. Each such
+  # driver is swapped for the next stronger cell of its kind, or buffered at
+  # its pin where there is none, in up to three rounds.
+  set buffered_drivers [dict create]
   for {set round 0} {$round < 3} {incr round} {
-    report_check_types -max_slew -max_capacitance -violators > $build/reports/9_eco_slew.rpt
+    report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $build/reports/9_eco_slew.rpt
     set file [open $build/reports/9_eco_slew.rpt]
     set drivers [dict create]
     foreach line [split [read $file] \n] {
-      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \((MET|VIOLATED)\)} $line -> name limit value] ||
+          $value <= 0.9 * $limit} {
         continue
       }
       set pin [sta::find_pin $name]
@@ -207,10 +211,18 @@ if {$step eq "setup"} {
     close $file
     set swapped 0
     set buffered 0
+    # A driver is buffered once a step: the net that keeps its name keeps the
+    # routed parasitics too, so its slew reads the same until extracted again.
     foreach name [lsort [dict keys $drivers]] {
+      if {[dict exists $buffered_drivers $name]} {
+        continue
+      }
       switch [strengthen [dict get $drivers $name] eco_slew_${round}_$buffered] {
         swapped {incr swapped}
-        buffered {incr buffered}
+        buffered {
+          incr buffered
+          dict set buffered_drivers $name 1
+        }
         default {note "slew round $round: no timing net for $name"}
       }
     }
@@ -224,12 +236,11 @@ if {$step eq "setup"} {
   # with a segmentation fault in the global router's dirty-net list (r11).
   repair_timing -setup -setup_margin 0.13 -max_passes 2000 -skip_pin_swap
   slacks "repaired (slow)"
-  for {set round 0} {$round < 2} {incr round} {
-    set slow_stages [speed_slow_stages 0.3 0.6]
-    note "slow stages round $round: $slow_stages gates within 0.3 ns of the worst with over 0.6 ns of slew"
-    if {$slow_stages == 0} {
-      break
-    }
+
+  # Slow stages once a step, for the reason given at the slew rounds
+  set slow_stages [speed_slow_stages 0.3 0.6]
+  note "slow stages: $slow_stages gates within 0.3 ns of the worst with over 0.6 ns of slew"
+  if {$slow_stages > 0} {
     repair_timing -setup -setup_margin 0.13 -max_passes 2000 -skip_pin_swap -skip_buffering
   }
 
