@@ -641,13 +641,18 @@ set spare_kinds {
 set spare_reach_limit 150.0
 set spare_share_limits {0.01 0.02}
 
+# Fill cells are left out of the cell area, as in the utilization figures.
 set spare_clusters [dict create]
 set spare_area 0.0
+set standard_area 0.0
 set logic_points {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore]} {
     continue
+  }
+  if {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
     dict lappend spare_clusters $cluster $inst
@@ -741,11 +746,11 @@ if {[dict size $spare_clusters] == 0} {
 result spare_clusters [expr {[llength $spare_faults] == 0}] \
   "[dict size $spare_clusters] clusters ($kind_text) [join [lrange $spare_faults 0 4] {; }]"
 
-set share [expr {$spare_area / $cell_area}]
+set share [expr {$spare_area / $standard_area}]
 lassign $spare_share_limits share_min share_max
 result spare_area [expr {$share >= $share_min && $share <= $share_max}] \
   [format "%.0f um2, %.2f%% of %.0f um2 of cells (%.0f%% to %.0f%%)" $spare_area [expr {100 * $share}] \
-  $cell_area [expr {100 * $share_min}] [expr {100 * $share_max}]]
+  $standard_area [expr {100 * $share_min}] [expr {100 * $share_max}]]
 
 set farthest 0.0
 set farthest_point {}
