@@ -5,11 +5,8 @@ Integration notes
 kilim-HRE is a whole chip, so integration means the board, the tester and, once, the merge of
 the process monitor into its keep-out square. The pins and their protocols are specified in the
 interface document, and this note adds what the board designer, the test engineer and the
-layout integrator need on top. Figures from a layout name the run that made them, r14 (one
-``make signoff`` from a clean clone of release 1.1, commit d07e9b0) unless they say otherwise.
-Run r15 (one ``make signoff`` from a clean clone of release 1.2, commit 9826847) rebuilt the same
-routed and final databases byte for byte and read the same timing, power and IR figures, so
-every r14 figure here is r15's as well.
+layout integrator need on top. Figures from a layout name the run that made them, r17 (one
+``make signoff`` from a clean clone of release 1.3, commit 58951f0) unless they say otherwise.
 
 Clocks
 ======
@@ -80,8 +77,9 @@ status ``status_*`` out                           none         levels on ``core_
 scan   ``in_data[7:0]`` in, ``out_data[7:0]`` out test clock   8 ns in and out
 ====== ========================================== ============ ==================================
 
-Hold is 0 ns on every link (inputs may change at the clock edge). In r14 every link meets its
-budget at all three corners.
+Hold is 0 ns on every link (inputs may change at the clock edge). In r17 every link meets its
+budget at all three corners. The tightest is ``in_ready``, with +0.075 ns at the slow corner
+into the 10 pF board load.
 
 Power and supply
 ================
@@ -95,22 +93,22 @@ streams random-noise tiles through all three engines, and the shift one shifts a
 pattern through every chain at the 50 MHz test clock.
 
 =================== ================ ================ ====================================
-figure (r14)        func workload    shift workload   notes
+figure (r17)        func workload    shift workload   notes
 =================== ================ ================ ====================================
-total power         137.3 mW         28.5 mW          typical corner, no glitch power
-of which pads       57.5 mW          14.0 mW          the signal pads
-of which core       79.8 mW          14.5 mW          cells and memories, fed by VDD/VSS
-static drop, VDD    5.74 mV (0.48%)  1.16 mV (0.10%)  limit 1.6% (19.2 mV) at this power
-static drop, VSS    4.92 mV (0.41%)  1.01 mV (0.08%)  limit 1.6% (19.2 mV) at this power
+total power         139.2 mW         28.4 mW          typical corner, no glitch power
+of which pads       57.5 mW          13.7 mW          the signal pads
+of which core       81.7 mW          14.8 mW          cells and memories, fed by VDD/VSS
+static drop, VDD    5.87 mV (0.49%)  1.19 mV (0.10%)  limit 1.6% (19.2 mV) at this power
+static drop, VSS    5.41 mV (0.45%)  1.07 mV (0.09%)  limit 1.6% (19.2 mV) at this power
 =================== ================ ================ ====================================
 
 The limit is the specification's 2% (24 mV) at 1.25 times each workload's power, which is 1.6%
 at the simulated power. Sign-off feeds each rail at its four bond pads on TopMetal2 and leaves the
 pads' own current out, so the board's supply network and the package are not counted. The worst
-nodes lie near the die centre, south of the rotator's tile banks (VDD at (1112.9, 850.0) um and
-VSS at (1093.2, 1051.2) um, both on Metal1, in the functional workload). ``scripts/ir_report.py``
+nodes lie in the core's middle (VDD at (1280.1, 752.7) um and VSS at (1264.1, 1156.3) um, both
+on Metal1, in the functional workload). ``scripts/ir_report.py``
 prints these figures and draws a drop map of each workload from the sign-off output (``make
-signoff`` writes them to ``build/signoff/ir_report``; r14's are in ``runs/pictures``).
+signoff`` writes them to ``build/signoff/ir_report``; r17's are in ``runs/pictures``).
 
 Test
 ====
@@ -127,8 +125,8 @@ The flops form eight scan chains in four shift groups, two chains a group. Chain
 ``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 7). In shift, the groups are clocked on
 staggered test-clock cycles in the order 0, 1, 2, 3, so each chain moves one bit every four
 cycles and no edge clocks more than about 25% of the flops. With the test clock stopped low while
-``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r14 the chains hold
-7 x 861 and 860 flops. The memories are disabled while
+``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r17 the chains hold
+879 and 7 x 878 flops, the spare flops included. The memories are disabled while
 ``scan_en`` is 1, and every scan pin has 8 ns at the test clock.
 
 The chain and group definition for the tester is written by ``scripts/scan_definition.py`` from a
@@ -258,7 +256,9 @@ Open items
 ==========
 
 The level ``kilim`` and its shift-workload variant ``kilim-shift`` are signed off: one ``make
-signoff`` from a clean clone of release 1.2, commit 9826847 (run r15), gave SIGNOFF PASS for
-both, with every own check passing, and the project's pending list is empty. In the earlier run
-r14 (release 1.1) the variant had been judged on lock, power and IR drop only in ``make
-signoff``, and in full in a separate run on the same build.
+signoff`` from a clean clone of release 1.3, commit 58951f0 (run r17), gave SIGNOFF PASS for
+both, with the project's pending list empty. A second build of the same commit (r17b) was equal
+at every stage and in the GDS. Three project targets that sign-off does not judge are missed
+and listed in the README: the setup guard band of +0.10 ns (``in_ready`` has +0.075 ns at the
+slow corner), the 90% load guard band on eight core pins (fixed in the flow after r17, not yet
+signed off), and the 150 um spare reach at one reset-tree buffer (165.1 um).

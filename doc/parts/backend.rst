@@ -225,21 +225,25 @@ rows beside each signal pad count as logic, since detailed placement moves the p
 there. The keep-out has no rows, so no cluster enters it. The clusters are placed, not fixed,
 and detailed placement legalizes them.
 
-With r15's global placement as input the stage placed 69 clusters, and the floorplan check and
-the scan checks read the following on the detailed placement.
+In r17 the stage placed 69 clusters. The floorplan check read the following on the detailed
+placement and on the final layout.
 
-================================= ===================================================
-figure                            value
-================================= ===================================================
-clusters                          69 (138 flops, 690 gates, 138 ties)
-spare area                        16,400 um2, 1.98% of the placed cell area
-farthest logic cell               147.1 um from the nearest cluster's centre
-shift groups                      1,757, 1,756, 1,756 and 1,756 flops (25.0% each)
-chain lengths                     879 and 7 x 878 flops
-================================= ===================================================
+================================= ==================================== ==============================
+figure                            detailed placement (``6_dpl.odb``)   final layout (``final.odb``)
+================================= ==================================== ==============================
+clusters                          69 (138 flops, 690 gates, 138 ties)  the same
+spare area                        16,400 um2, 1.98% of the cell area   1.81% of 907,543 um2
+farthest logic cell               147.1 um from the nearest cluster    165.1 um, a reset-tree buffer
+shift groups                      1,757, 1,756, 1,756 and 1,756 flops  the same
+chain lengths                     879 and 7 x 878 flops                the same
+================================= ==================================== ==============================
 
-The area share is at the top of its range of 1% to 2%. It falls as the clock tree and repair
-add cells, but smaller clusters in the narrow channels would give it more room.
+The clusters are placed where the logic stands after global placement. Cells that come later
+are not covered by that plan, and on the final layout one buffer of the core reset tree
+(``u_core_reset_sync_tree_1_9``), placed at the centre of its group of sinks, lies 165.1 um from
+the nearest cluster, which misses the 150 um target. Placing each tree buffer at the sink
+nearest its group's centre, or a cluster next to such a buffer, would close it. The area share
+falls from 1.98% to 1.81% as the tree, repair and the ECO add cells.
 
 A metal-only change keeps every front-end layer and the contacts (NWell, Activ, GatPoly, the
 implants and Cont) and the front-end fill as released, and changes only Metal1 to TopMetal2 and
@@ -255,8 +259,12 @@ ECO
 
 ``flow/eco.sh`` runs the ECO in rounds. Each round extracts the routed database at the slow and
 the fast corner, each in a session of its own, and ``eco.tcl`` then repairs design rules and
-setup with the slow corner alone and hold with the fast corner alone. Drivers of remaining slew
-and capacitance misses are swapped for stronger cells or buffered at their pins, and clock
+setup with the slow corner alone and hold with the fast corner alone. Drivers of pins over 90%
+of their slew or capacitance limit are swapped for stronger cells or buffered at their pins. A
+driver is buffered once a step, because the net that keeps its name keeps its routed parasitics
+until the next extraction, and in r17 the same driver was buffered three times over. The ECO
+uses no ``sg13g2_buf_1``: routing adds antenna diodes, which ``repair_design`` counts as loads,
+and in r17 the ``sg13g2_buf_1`` it put on such nets broke the 300 fF limit once routed. Clock
 leaves whose pins pass 0.185 ns at the slow corner get a stronger buffer, or, on the strongest
 buffer already, a buffer of their own beside those pins (a branch of the tree builder crossed
 the tile bank island in r11, and its far flop saw 284 ps at the typical corner). Setup repair
@@ -264,10 +272,11 @@ makes no pin swaps here. The placed cells are
 locked, so that only new and resized cells move, the wires of every net whose pins changed or
 moved are destroyed, and the design is routed again (with its antenna rounds) into
 ``9_eco.odb``. That database is then extracted at the slow, typical and fast corners, and each
-corner is checked for slew, capacitance and fanout misses (pads' own pins and antenna diodes
-aside, as sign-off counts them), at the typical corner for clock pins over 150 ps, at the slow
-corner for setup and at the fast corner for hold. A round follows while any miss is left, up to
-four. The r08 ECO judged its buffers on the wires as they were before, which is why 23
+corner is checked for pins over 90% of their slew or capacitance limit and for fanout misses
+(the pads' board-facing pins and antenna diodes aside, as sign-off counts them), at the typical corner for clock pins over 150 ps, at the slow
+corner for setup against +0.10 ns and at the fast corner for hold against +0.03 ns. A round
+follows while any miss is left, up to four, and stops early when a round leaves as many misses
+as the one before. The r08 ECO judged its buffers on the wires as they were before, which is why 23
 memory-pin slews stayed.
 
 Setup repair in a later round can stop with a segmentation fault in the global router's
@@ -329,6 +338,31 @@ The own check ``margins`` holds the final layout to the band: it reads sign-off'
 of both runs and every core pin's slew and capacitance on the hand-off SPEF
 (``scripts/check_margins.py``). On r15 it fails, with func setup at +0.028 ns, hold at +0.028
 ns in every mode, and 15 core pins over 90%.
+
+In r17 sign-off read +0.075 ns of func setup at the slow corner and the flow's last ECO check
++0.074 ns, on the same path. That path is the ``in_ready`` output port, and it does not reach
+the band:
+
+============================================== =========
+stage of the ``in_ready`` path (slow, r17)     ns
+============================================== =========
+``in_clk`` pad                                 0.117
+test clock multiplexer (eight loads)           0.394
+``in_clk`` buffer                              0.232
+clock to Q of the ``in_ready`` flop            0.500
+output pad into the board's 10 pF              4.380
+arrival                                        5.626
+required (10 ns less 0.3 uncertainty, 4.0 out) 5.700
+============================================== =========
+
+No repair reaches it, since the multiplexer and the pads are kit cells of the RTL and the
+budget is the interface's. The clock tree stage could clock the flop straight from the
+multiplexer, which would take about 0.2 ns off the arrival, once one of the multiplexer's
+eight loads is moved below another buffer. Every other setup endpoint had at least +0.28 ns,
+and hold at the fast corner was +0.051 ns. Eight core pins stayed between 90% and 99% of their
+limit after the last round in r17, the worst a slew of 2.47 ns against 2.51 ns on a long net
+from an ``sg13g2_o21ai_1``. The ECO of r17 buffered such drivers only at violations, and
+buffered some of them three times without effect, which the ECO now avoids (run r18).
 
 Slow stages are sized up in repair. After setup repair every gate on a path within 0.3 ns of
 the worst whose output slew passes 0.6 ns at the slow corner takes the next stronger cell of its

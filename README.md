@@ -8,58 +8,70 @@ the compressor codes the rotated tile again for the output link. A daisy-chained
 sets rotation and chain depth and reads status. The chip has nine SRAMs, 64 pads and four
 staggered scan shift groups.
 
-<img src="runs/pictures/r14_final.png" alt="Routed and filled layout of runs r14 and r15 (the same layout)" width="420">
+<img src="runs/pictures/r17_final.png" alt="Routed and filled layout of run r17, release 1.3" width="420">
 
-**Release 1.2 is commit 9826847, signed off for the level `kilim` and its shift-workload
-variant `kilim-shift`.** `make signoff` ran once from a clean clone of it (run r15, 3 h 14 min at
-8 threads) and gave `SIGNOFF PASS kilim: 29 passed` and `SIGNOFF PASS kilim-shift: 29 passed`
-(not applicable for both: frozen, rebuilt, levels, faults, record), and every own check passed
-(9 passed, clock slew not applicable), with `signoff/pending` empty. Release 1.1 (d07e9b0, run
-r14) differs from it only in the Makefile's sign-off target, which then ran the variant for lock,
-power and IR drop only, and in documents; r15's routed and final databases are byte for byte r14's, so the picture
-above (made from r14's DEF) is r15's layout too. Release 1.0 (446582b, run r13) had failed on
-Metal2 density in one window. The README's figures are r15's. Release 1.2 passed once and did
-not pass when it was rebuilt: `make signoff` on a clean clone of its design (run r16) gave
-SIGNOFF FAIL for both levels, with func setup at -0.003 ns and one pin at 301.3 fF against
-300 fF, because the flow did not repeat and the release had almost no margin at sign-off.
+**Release 1.3 is commit 58951f0, signed off for the level `kilim` and its shift-workload
+variant `kilim-shift`.** `make signoff` ran once from a clean clone of it (run r17, 4 h 37 min at
+8 threads, sharing the machine with other builds) and gave `SIGNOFF PASS kilim: 29 passed` and
+`SIGNOFF PASS kilim-shift: 29 passed` (not applicable for both: frozen, rebuilt, levels,
+faults, record), with `signoff/pending` empty. Eight own checks passed and two failed, on
+project targets that sign-off does not judge: `margins` (the guard band) and `floorplan` (the
+spare cells; see What is open). A second build of the same commit in another folder (r17b)
+gave the same database at every stage and the same GDS byte for byte. The head of `main` has a
+later ECO (b6b696c) and a fixed floorplan check (2d70e07); the ECO change is not signed off.
+Release 1.3 adds spare-cell clusters for metal-only changes, a flow that repeats, an extraction
+that reads as sign-off does, and a guard band, which is met for hold and missed for setup at
+one output port (see What is open).
+
+Release 1.2 (9826847, run r15) passed once and did not pass when it was rebuilt: `make signoff`
+on a clean clone of its design (run r16) gave SIGNOFF FAIL for both levels, with func setup at
+-0.003 ns and one pin at 301.3 fF against 300 fF, because the flow did not repeat and the
+release had almost no margin at sign-off. Release 1.1 (d07e9b0, r14) differed from 1.2 only in
+the Makefile's sign-off target, and release 1.0 (446582b, r13) had failed on Metal2 density in
+one window. The README's figures are r17's.
 
 ## Targets and results
 
 Every figure names the run that made it (records in `runs/runs.rst`, main sign-off figures in
-`runs/signoff.csv`). r15 is one `make signoff` from a clean clone of commit 9826847: the flow
+`runs/signoff.csv`). r17 is one `make signoff` from a clean clone of commit 58951f0: the flow
 from synthesis to the filled GDS and the hand-off views, then `signoff` in full on `kilim` and on
-`kilim-shift` (the shift workload for power and IR drop), the IR reports and the own checks. Timing figures come from
-`signoff`, which extracts the routed layout and times each mode and corner in a session of its
-own.
+`kilim-shift` (the shift workload for power and IR drop), the IR reports and the own checks.
+Timing figures come from `signoff`, which extracts the routed layout and times each mode and
+corner in a session of its own. r17b is a second build of the same commit, through the GDS.
 
 | target | specification | result | run |
 |---|---|---|---|
-| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r15 |
-| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r15 |
-| testbench | every run passes | 12 of 12 runs on the RTL; coverage 98.8% of lines, 98.4% of branches | r15 |
-| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r15 |
-| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r15 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r15 |
-| instances | about 31,000 (ceiling 62,000) | 47,432 synthesized, 34,574 logic cells; 50,686 placed | r15 |
-| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r15 |
-| starting utilization | 50% | 50.0% (cells and memories) | r15 |
-| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.028 ns slow, +1.941 typical, +2.695 fast; TNS 0 | r15 |
-| shift and capture setup | 20 ns test clock | +2.280 ns slow, +5.478 typical, +7.253 fast; TNS 0 | r15 |
-| hold, every mode | met at every corner | func +0.063 / +0.051 / +0.028 ns (slow, typical, fast); shift +0.155 / +0.094 / +0.028; capture +0.063 / +0.051 / +0.028 | r15 |
-| insertion delay | at most 3.5 ns from the pad, slow | 3.198 ns at most (late-derated, own check), mean 2.519 ns | r15 |
-| clock-pin slew | at most 150 ps at the typical corner | 112.5 ps | r15 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (the 24 pads facing the board held to their tables) | r15 |
-| hold buffers | under 8% of cell area | 0.18% (98 cells) | r15, own check |
-| shift groups | no edge over 30% of flops | 25.0% | r15, own check |
-| scan chains | eight, lengths within 2% | 7 x 861 and 860 flops, 0.12% apart | r15, own check |
-| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r15, own check |
-| global route overflow | none | 0 | r15 |
-| router and antenna violations | none | 0 and 0 | r15 |
-| DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r15 |
-| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r15 |
-| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.48%, VSS 0.41% | r15 |
-| IR drop, shift workload | as above | VDD 0.10%, VSS 0.08% | r15 |
-| power | reported | func workload 137.3 mW (57.5 mW of it in the pads), shift workload 28.5 mW | r15 |
+| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r17 |
+| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r17 |
+| testbench | every run passes | bench 17 of 17 items; coverage 98.8% of lines, 98.4% of branches | r17 |
+| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r17 |
+| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r17 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r17 |
+| instances | about 31,000 (ceiling 62,000) | 47,432 synthesized, 34,574 logic cells; 51,935 placed | r17 |
+| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r17 |
+| starting utilization | 50% | 50.0% (cells and memories) | r17 |
+| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.075 ns slow, +1.916 typical, +2.699 fast; TNS 0 | r17 |
+| shift and capture setup | 20 ns test clock | +2.410 ns slow, +5.921 typical, +7.658 fast; TNS 0 | r17 |
+| hold, every mode | met at every corner | func +0.132 / +0.095 / +0.051 ns (slow, typical, fast); shift +0.105 / +0.080 / +0.054; capture +0.105 / +0.080 / +0.051 | r17 |
+| insertion delay | at most 3.5 ns from the pad, slow | 3.216 ns at most (late-derated, own check), mean 2.690 ns | r17, own check |
+| clock-pin slew | at most 150 ps at the typical corner | 102.8 ps | r17 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (electrical 28 of 28; the pads facing the board held to their tables) | r17 |
+| hold buffers | under 8% of cell area | 0.34% (189 cells) | r17, own check |
+| shift groups | no edge over 30% of flops | 25.0% (1,757, 1,756, 1,756 and 1,756 flops with the spare flops) | r17, own check |
+| scan chains | eight, lengths within 2% | 879 and 7 x 878 flops, 0.11% apart | r17, own check |
+| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r17, own check |
+| global route overflow | none | 0 | r17 |
+| router and antenna violations | none | 0 and 0 | r17 |
+| DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r17 |
+| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r17 |
+| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.49%, VSS 0.45% | r17 |
+| IR drop, shift workload | as above | VDD 0.10%, VSS 0.09% | r17 |
+| power | reported | func workload 139.2 mW (57.5 mW of it in the pads), shift workload 28.4 mW | r17 |
+| repeatable build | two builds of one commit equal | every stage database, the final DEF and netlist and the GDS equal (19 of 19 files) | r17, r17b |
+| setup guard band | at least +0.10 ns at the slow corner, every mode | missed: func +0.075 ns at the `in_ready` output port; every other endpoint +0.28 ns or more | r17 |
+| hold guard band | at least +0.03 ns at the fast corner, every mode | +0.051 ns | r17 |
+| load guard band | slew and capacitance at most 90% of the limit on core pins | missed: 8 core pins between 90% and 99% (worst a slew of 2.47 of 2.51 ns); the later ECO's flow figure is 87.3% at worst (r18, not signed off) | r17, r18 |
+| spare cells | every kind in each cluster; 1% to 2% of the cell area; a cluster within 150 um of every logic cell | 69 clusters, 1.81% of the cell area; 147.1 um at detailed placement, 165.1 um on the final layout (missed at one reset-tree buffer) | r17, own check |
 
 ## RTL freeze
 
@@ -72,26 +84,43 @@ report) and window bank 0's read near a tile's end (DR-19, from a failing bench 
 Closed: specification, interface and review table (`doc/`), reference model, RTL of every unit
 at full size with all nine memories and 64 pads, the top-level testbench (12 runs, coverage,
 mutants), constraints for func, shift and capture, and the whole flow from synthesis to the
-filled GDS with its seal ring and the hand-off views. In r15 sign-off passed every check at the
+filled GDS with its seal ring and the hand-off views. In r17 sign-off passed every check at the
 level `kilim` (29 passed: among them gatesim, rtl, equiv, crossings, slack at every mode and
-corner, clocks, electrical, DRC, LVS, antenna, routing, IR drop, power and the goals) and the
-same 29 checks for the shift-workload variant (`signoff/kilim-shift.toml`: the same
-configuration with the shift workload for power and IR drop), in the same `make signoff`, and
-the own checks passed (reset simulation, insertion delay, hold buffers, shift groups, chains and
-the shift simulation through every chain, keep-out by net and layer on the filled GDS, TopMetal2
-spacing, floorplan targets, signal layers, and the pinout against the interface document).
+corner, clocks, electrical, DRC, LVS, antenna, routing, IR drop, power and the goals) and
+the same 29 checks for the shift-workload variant (`signoff/kilim-shift.toml`: the same
+configuration with the shift workload for power and IR drop), in the same `make signoff`.
 `signoff/pending` is empty.
 
-Known weaknesses: four mutants survive in the whole draw and four in the control draw, with the
-reasons in the verification document (Mutant survivors); the ECO's setup repair in a later
-round can stop with a segmentation fault in the global router (seen in r11, handled by keeping
-the round before); the own insertion-delay check reads rising edges with the late derate; func
-setup at the slow corner has +0.028 ns of margin. The flow does not always repeat from the same
-inputs: `flow/cts.tcl` orders the memories for their clock taps by OpenDB object handles, which
-carry heap addresses, so the tree stage can build them in another order in another session, and
-every later stage then differs (r13 and r14 differed from the tree stage on, and ended at +0.041
-and +0.028 ns of func setup; r15 repeated r14 byte for byte). Ordering by instance name is the
-fix; it is not made, since it needs a full run to judge (run record r15).
+Since release 1.2 the flow repeats: every order it takes comes from names, and two builds of
+58951f0 in two folders (r17, r17b) are equal at every stage and in the GDS, which is written
+without time stamps (`make compare-builds A=DIR B=DIR` names the first stage that differs). The
+flow's extraction scales the corners as sign-off does, and its last ECO check now reads
+sign-off's slack within a picosecond. The core holds 69 clusters of spare cells for metal-only
+changes, scanned in their shift groups (integration notes, Spare cells). The core reset is a
+planned buffer tree. `make signoff` checks every tool and module it needs before it starts.
+
+Open, each with its figure and cause:
+
+- Setup guard band: +0.10 ns at the slow corner is missed at the `in_ready` output port, which
+  has +0.075 ns in r17. The path is the `in_clk` pad, the test clock multiplexer, one buffer,
+  the flop and the output pad into the board's 10 pF, and no repair reaches it. Clocking the
+  flop straight from the multiplexer would give about 0.2 ns (back-end document, Margin against
+  sign-off). Every other endpoint has +0.28 ns or more.
+- Load guard band: in r17 eight core pins stayed between 90% and 99% of their slew or
+  capacitance limit. The ECO after r17 (commit b6b696c, run r18) ends with every core pin at
+  87.3% or less in its own check, whose extraction is sign-off's, but r18's sign-off did not
+  finish in this session, so the current head is not signed off as a whole.
+- Spare reach: on the final layout one reset-tree buffer is 165.1 um from the nearest cluster
+  (target 150 um; 147.1 um on the detailed placement).
+- The own check `margins` holds the final layout to the guard bands and fails on r17 for the
+  items above. In r17 the own check `floorplan` also failed on the spare cells' share of the
+  area, which it read as 0.89% because it counted the fill cells. The check now leaves them
+  out, and on r17's final database it reads 1.81% (spare_area passes, spare_reach fails as
+  above).
+- Four mutants survive in the whole draw and four in the control draw, with the reasons in the
+  verification document (Mutant survivors). The ECO's setup repair in a later round can stop
+  with a segmentation fault in the global router (seen in r11, handled by keeping the round
+  before). The own insertion-delay check reads rising edges with the late derate.
 
 ## Hand-off
 
@@ -139,8 +168,8 @@ function checks of `signoff` (lock, design, bench, coverage, mutants), the model
 tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
 scan checks and their negative cases, an early sign-off of the placed database, the scan shift
 simulation and the own sign-off checks on made-up inputs, and ends with a line
-`N passed, M failed`. It took 21 min 50 s at 8 threads on a fresh clone of 40bec68 with an empty HOME (17
-passed, 0 failed).
+`N passed, M failed`. On a fresh clone of 2d70e07 with an empty HOME it gave 17 passed, 0
+failed, in 34 min 5 s at 4 threads, with two other builds sharing the machine.
 
 | command | does |
 |---|---|
@@ -152,7 +181,8 @@ passed, 0 failed).
 | `make cts repair global-route detail-route eco finish views` | clock tree to the filled GDS and the hand-off views |
 | `make pinout readback` | the pad table, and every view read back |
 | `make own-checks` | the own sign-off checks on the final views |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), `signoff` in full on the shift-workload variant, the IR reports, and the own checks (r15 took 3 h 14 min at 8 threads: flow 66 min, `signoff` on `kilim` about 58 min and on the variant about 63 min) |
+| `make signoff` | checks its tools and modules, then everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), `signoff` in full on the shift-workload variant, the IR reports, and the own checks (r17 took 4 h 37 min at 8 threads, with other builds sharing the machine: flow 108 min, `signoff` on `kilim` about 77 min and on the variant about 77 min) |
+| `make compare-builds A=DIR B=DIR` | two build folders compared stage by stage; names the first stage that differs |
 | `make test` | the CI items |
 
 A stage is rerun only when the content of its inputs changes. `THREADS` (default 8) is passed
