@@ -168,8 +168,8 @@ function checks of `signoff` (lock, design, bench, coverage, mutants), the model
 tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
 scan checks and their negative cases, an early sign-off of the placed database, the scan shift
 simulation and the own sign-off checks on made-up inputs, and ends with a line
-`N passed, M failed`. On a fresh clone of 2d70e07 with an empty HOME it gave 17 passed, 0
-failed, in 34 min 5 s at 4 threads, with two other builds sharing the machine.
+`N passed, M failed`. On a fresh clone of 454e191 with an empty HOME it gave 17 passed, 0
+failed, in 26 min 42 s at 8 threads.
 
 | command | does |
 |---|---|
