@@ -49,6 +49,36 @@ if {[llength $far_loads] > 0} {
     -buffer_name in_ready_fanout
 }
 
+# The flop's own output stage is weak for the 45 um of wire into the pad:
+# with the pad on Q, Q took 0.50 ns and gave the pad 0.24 ns of input slew
+# at the slow corner (r17). A sg13g2_buf_8 beside the flop drives the pad and
+# the fan-out buffer, and the flop sees only its input: 42 ps better in the
+# placement estimate of r17's final layout. The pad is dont_touch, so the
+# buffer goes in by hand, and stays dont_touch against later repair.
+set pad_inst [[[$block findBTerm in_ready] getNet] getITerms]
+foreach iterm $pad_inst {
+  if {[[[$iterm getInst] getMaster] isPad]} {
+    set pad_inst [$iterm getInst]
+    break
+  }
+}
+set box [$driver getBBox]
+set pad_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] in_ready_pad_driver]
+$pad_driver setLocation [$box xMin] [$box yMin]
+$pad_driver setPlacementStatus PLACED
+set pad_driver_net [odb::dbNet_create $block in_ready_pad_driver_net]
+$pad_inst setDoNotTouch 0
+foreach iterm [$ready_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $pad_driver_net
+  }
+}
+$pad_inst setDoNotTouch 1
+[$pad_driver findITerm A] connect $ready_net
+[$pad_driver findITerm X] connect $pad_driver_net
+$pad_driver setDoNotTouch 1
+
 # Memory inputs
 #
 # Nets into the memories' data and address pins broke the pins' 0.6 ns slew
@@ -142,7 +172,8 @@ foreach inst [$block getInsts] {
 #
 # Placement leaves each reset as chains of sg13g2_buf_1 with up to 0.95 ns
 # of slew at the slow corner. Those buffers come out, and the sinks are cut
-# by location into groups of eight, each driven by a buffer at its centre.
+# by location into groups of eight, each driven by a buffer at the member
+# nearest the group's centre.
 # The buffers are grouped again by four, up to a root buffer beside the
 # synchronizer's bypass multiplexer.
 proc reset_loads {net} {
@@ -180,6 +211,23 @@ proc split_points {points size} {
   }
   return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size] \
     [split_points [lrange $sorted $cut end] $size]]
+}
+
+# A group's centre can fall in a macro channel or on a macro, far from any
+# logic; the legalizer then puts the buffer where no spare cluster reaches
+# (r17: 165.1 um for u_core_reset_sync_tree_1_9). The buffer goes to the
+# group member nearest the centre instead, ties broken by name.
+proc nearest_point {points x y} {
+  set best {}
+  set best_distance {}
+  foreach point [lsort -index 3 $points] {
+    set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best [lrange $point 0 1]
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc tree_buffer {master name x y loads} {
@@ -227,6 +275,7 @@ foreach driver_name {u_core_reset_sync.u_bypass u_in_reset_sync.u_bypass u_ring_
     foreach group [split_points $points $size] {
       set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group])}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+      lassign [nearest_point $group $x $y] x y
       set name ${prefix}_${level}_$index
       set input [tree_buffer $master $name $x $y [lmap point $group {lindex $point 2}]]
       lappend next [list $x $y $input $name]
