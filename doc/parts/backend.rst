@@ -241,8 +241,10 @@ chain lengths                     879 and 7 x 878 flops                the same
 The clusters are placed where the logic stands after global placement. Cells that come later
 are not covered by that plan, and on the final layout one buffer of the core reset tree
 (``u_core_reset_sync_tree_1_9``), placed at the centre of its group of sinks, lies 165.1 um from
-the nearest cluster, which misses the 150 um target. Placing each tree buffer at the sink
-nearest its group's centre, or a cluster next to such a buffer, would close it. The area share
+the nearest cluster, which misses the 150 um target. Repair now places each tree buffer at the
+group member nearest the group's centre. Rerun from r17's tree database, the worst tree buffer
+lay 132.4 um from the nearest spare cell, against 155.5 um before (distances to the nearest
+``spare_*`` instance on the repair stage's output, not the check's figure on the final layout). The area share
 falls from 1.98% to 1.81% as the tree, repair and the ECO add cells.
 
 A metal-only change keeps every front-end layer and the contacts (NWell, Activ, GatPoly, the
@@ -355,10 +357,17 @@ arrival                                        5.626
 required (10 ns less 0.3 uncertainty, 4.0 out) 5.700
 ============================================== =========
 
-No repair reaches it, since the multiplexer and the pads are kit cells of the RTL and the
-budget is the interface's. The clock tree stage could clock the flop straight from the
-multiplexer, which would take about 0.2 ns off the arrival, once one of the multiplexer's
-eight loads is moved below another buffer. Every other setup endpoint had at least +0.28 ns,
+The flop cannot be clocked straight from the multiplexer: the multiplexer's output slew with
+its eight loads is 0.20 ns at the typical corner (r17's final layout on its typical SPEF), over
+sign-off's 150 ps limit for a clock pin, before the 160 um of wire to the flop. The time is
+taken on the data side instead. With the pad on the flop's output, the flop drove 48 fF of wire
+and pad pin in 0.500 ns and gave the pad 0.24 ns of input slew. Repair now puts an
+``sg13g2_buf_8`` (``in_ready_pad_driver``, dont_touch) beside the flop to drive the pad and the
+fan-out buffer, so that the flop drives only that buffer. On r17's final layout in the placement
+estimate this gave +42 ps, and the repair stage rerun from r17's tree database read the path
+at +0.084 ns against +0.029 ns in the same estimate. The sign-off figure is in the record of the
+next run.
+Every other setup endpoint had at least +0.28 ns,
 and hold at the fast corner was +0.051 ns. Eight core pins stayed between 90% and 99% of their
 limit after the last round in r17, the worst a slew of 2.47 ns against 2.51 ns on a long net
 from an ``sg13g2_o21ai_1``. The ECO of r17 buffered such drivers only at violations, and
@@ -373,7 +382,8 @@ slew into 105.7 fF.
 The core reset was left by placement as chains of ``sg13g2_buf_1`` up to nine deep, with up
 to 0.95 ns of slew at the slow corner. Repair now takes those buffers out and builds each reset
 as a tree. The sinks are cut by location into groups of at most eight, each driven by an
-``sg13g2_buf_2`` at its centre, the buffers are grouped again by four (``sg13g2_buf_4``), and
+``sg13g2_buf_2`` at the member nearest the group's centre (a centre can fall in a channel or
+on a macro, far from any spare cluster), the buffers are grouped again by four (``sg13g2_buf_4``), and
 one ``sg13g2_buf_8`` beside the synchronizer's bypass multiplexer drives the top. On r15's tree
 stage that replaced 76 buffers with 85.
 

@@ -13,6 +13,21 @@ build=$(realpath "${1:?build folder}")
 work=${2:?work folder}
 status=0
 
+# Runs the comparison on the two copies and expects exit status STATUS and a
+# line matching PATTERN in its log.
+expect_failure() {
+  local name=$1 expected=$2 pattern=$3 pass_text=$4 fail_text=$5 result
+  python3 scripts/compare_builds.py "$work/a" "$work/b" > "$work/$name.log" 2>&1
+  result=$?
+  if [ "$result" = "$expected" ] && grep -q "$pattern" "$work/$name.log"; then
+    echo "PASS $pass_text"
+  else
+    echo "FAIL $fail_text gave exit status $result"
+    cat "$work/$name.log"
+    status=1
+  fi
+}
+
 rm -rf "$work"
 mkdir -p "$work/a" "$work/b"
 for file in "$build"/*; do
@@ -49,26 +64,12 @@ EOF
 openroad -no_init -exit "$work/move.tcl" > "$work/move.log" 2>&1 || { echo "FAIL cannot write the moved copy"; exit 1; }
 grep '^moved ' "$work/move.log"
 
-python3 scripts/compare_builds.py "$work/a" "$work/b" > "$work/moved.log" 2>&1
-result=$?
-if [ "$result" = 1 ] && grep -q '^COMPARE FAIL: first difference at stage detail_place (6_dpl.odb)$' "$work/moved.log"; then
-  echo "PASS the moved cell fails the comparison at detail_place"
-else
-  echo "FAIL the moved cell gave exit status $result"
-  cat "$work/moved.log"
-  status=1
-fi
+expect_failure moved 1 '^COMPARE FAIL: first difference at stage detail_place (6_dpl.odb)$' \
+  "the moved cell fails the comparison at detail_place" "the moved cell"
 
 # A missing file
 rm "$work/b/final.gds"
-python3 scripts/compare_builds.py "$work/a" "$work/b" > "$work/missing.log" 2>&1
-result=$?
-if [ "$result" = 2 ] && grep -q '^MISSING .*/b/final.gds$' "$work/missing.log"; then
-  echo "PASS a missing final.gds fails the comparison"
-else
-  echo "FAIL a missing final.gds gave exit status $result"
-  cat "$work/missing.log"
-  status=1
-fi
+expect_failure missing 2 '^MISSING .*/b/final.gds$' \
+  "a missing final.gds fails the comparison" "a missing final.gds"
 
 exit $status
