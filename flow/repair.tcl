@@ -77,6 +77,10 @@ foreach iterm [$ready_net getITerms] {
 $pad_inst setDoNotTouch 1
 [$pad_driver findITerm A] connect $ready_net
 [$pad_driver findITerm X] connect $pad_driver_net
+
+# Global connection skips dont_touch cells, so it runs first (r19 left the
+# buffer's supply pins open).
+global_connect
 $pad_driver setDoNotTouch 1
 
 # Memory inputs
