@@ -18,7 +18,9 @@ faults, record), with `signoff/pending` empty. Eight own checks passed and two f
 project targets that sign-off does not judge: `margins` (the guard band) and `floorplan` (the
 spare cells; see What is open). A second build of the same commit in another folder (r17b)
 gave the same database at every stage and the same GDS byte for byte. The head of `main` has a
-later ECO (b6b696c) and a fixed floorplan check (2d70e07); the ECO change is not signed off.
+later ECO (b6b696c), a fixed floorplan check (2d70e07) and two repair changes (4681400,
+618d0d5), and is not signed off as a whole. Its first run (r19) failed sign-off on one new
+buffer's open supply pins, since fixed (runs record, r19).
 Release 1.3 adds spare-cell clusters for metal-only changes, a flow that repeats, an extraction
 that reads as sign-off does, and a guard band, which is met for hold and missed for setup at
 one output port (see What is open).
@@ -103,15 +105,17 @@ Open, each with its figure and cause:
 
 - Setup guard band: +0.10 ns at the slow corner is missed at the `in_ready` output port, which
   has +0.075 ns in r17. The path is the `in_clk` pad, the test clock multiplexer, one buffer,
-  the flop and the output pad into the board's 10 pF, and no repair reaches it. Clocking the
-  flop straight from the multiplexer would give about 0.2 ns (back-end document, Margin against
-  sign-off). Every other endpoint has +0.28 ns or more.
+  the flop and the output pad into the board's 10 pF. A buffer that drives the pad beside the
+  flop (4681400) gave +0.130 ns in sign-off's slack check in r19, whose sign-off failed on that
+  buffer's supply pins (back-end document, Margin against sign-off).
 - Load guard band: in r17 eight core pins stayed between 90% and 99% of their slew or
   capacitance limit. The ECO after r17 (commit b6b696c, run r18) ends with every core pin at
   87.3% or less in its own check, whose extraction is sign-off's, but r18's sign-off did not
   finish in this session, so the current head is not signed off as a whole.
 - Spare reach: on the final layout one reset-tree buffer is 165.1 um from the nearest cluster
-  (target 150 um; 147.1 um on the detailed placement).
+  (target 150 um; 147.1 um on the detailed placement). With the tree buffers at their sinks
+  (4681400), r19's farthest cells are the output link's select multiplexers at 163.5 um, which
+  the tree stage's lag cells push 45 um away from the clusters planned at global placement.
 - The own check `margins` holds the final layout to the guard bands and fails on r17 for the
   items above. In r17 the own check `floorplan` also failed on the spare cells' share of the
   area, which it read as 0.89% because it counted the fill cells. The check now leaves them
