@@ -191,8 +191,8 @@ proc add_cluster {x y reason} {
 
 # Logic cells and their distance to the nearest cluster
 #
-# Global placement leaves a few cells on the macros, which detailed
-# placement moves off, so those are not counted.
+# Detailed placement moves the cells that global placement leaves on the
+# macros to the nearest rows, so they count there.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -200,25 +200,44 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    if {[overlaps [list $x $y $x $y] $box]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc row_point {x y} {
+  set best {}
+  foreach row $::rows {
+    lassign $row x0 y0 x1
+    set row_x [expr {min(max($x, $x0), $x1)}]
+    set row_y [expr {$y0 + $::row_height / 2}]
+    set distance [expr {hypot($row_x - $x, $row_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x $row_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 set logic {}
-set on_macros 0
+set on_macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isCore]} {
     continue
   }
   lassign [centre $inst] x y
-  set inside 0
-  foreach box $macro_boxes {
-    if {[overlaps [list $x $y $x $y] $box]} {
-      set inside 1
-    }
-  }
-  if {$inside} {
-    incr on_macros
+  if {[on_macro $x $y]} {
+    lappend on_macros [list $x $y]
   } else {
     lappend logic [list $x $y]
   }
 }
+set cell_points [llength $logic]
 
 # Detailed placement moves the port registers and buffers to the rows
 # nearest their pads, where global placement has few cells, so the nearest
@@ -228,22 +247,82 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isPad] || ![regexp {^sg13g2_IOPad(In|Out)} [[$inst getMaster] getName]]} {
     continue
   }
-  lassign [centre $inst] px py
-  set best {}
-  foreach row $rows {
-    lassign $row x0 y0 x1
-    set x [expr {min(max($px, $x0), $x1)}]
-    set y [expr {$y0 + $row_height / 2}]
-    set distance [expr {hypot($x - $px, $y - $py)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $x $y]
-    }
-  }
-  lappend logic [lrange $best 1 2]
+  lappend logic [row_point {*}[centre $inst]]
   incr pad_points
 }
-note "logic cells: [expr {[llength $logic] - $pad_points}], $pad_points pad points,\
- and $on_macros cells left on macros by global placement"
+foreach point $on_macros {
+  lappend logic [row_point {*}$point]
+}
+
+# Registers under an input pad
+#
+# Detailed placement also moves the registers that an input pad selects
+# through multiplexers, and those multiplexers, beside the pad, and the tree
+# stage then puts the output link's lag cells among them. Under out_ready
+# that pile is over 40 cells, and in r19 it reached 65 um from the pad, out
+# of reach of clusters planned for the single pad point. Every point within
+# pile_radius of such a pad therefore counts as a logic cell.
+set pile_radius 65.0
+set pile_step 8.0
+set pile_points 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadIn" || [[$inst findITerm p2c] getNet] eq "NULL" ||
+      [sta::pin_sim_logic_value [get_pins [$inst getName]/p2c]] in {0 1}} {
+    continue
+  }
+  set selected 0
+  set nets [list [[$inst findITerm p2c] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set output [$load findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+        lappend nets [$output getNet]
+      } elseif {$pin in {A0 A1} && [$load findITerm S] ne "NULL"} {
+        set select [sta::pin_sim_logic_value [get_pins [$load getName]/S]]
+        if {$select ni {0 1} || $pin eq "A$select"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {$pin eq "S"} {
+        foreach register [[$output getNet] getITerms] {
+          if {[[$register getMTerm] getName] eq "D" && [regexp {^sg13g2_s?df} [[[$register getInst] getMaster] getName]]} {
+            incr selected
+          }
+        }
+      }
+    }
+  }
+  if {$selected == 0} {
+    continue
+  }
+  lassign [row_point {*}[centre $inst]] px py
+  set steps [expr {int($pile_radius / $pile_step)}]
+  set added 0
+  for {set i -$steps} {$i <= $steps} {incr i} {
+    for {set j -$steps} {$j <= $steps} {incr j} {
+      set x [expr {$px + $i * $pile_step}]
+      set y [expr {$py + $j * $pile_step}]
+      if {hypot($x - $px, $y - $py) <= $pile_radius && $x >= $core_x0 && $x <= $core_x1 &&
+          $y >= $core_y0 && $y <= $core_y1 && ![on_macro $x $y]} {
+        lappend logic [list $x $y]
+        incr added
+      }
+    }
+  }
+  incr pile_points $added
+  note [format "%s selects %d registers, %d points within %.0f um of (%.0f %.0f)" \
+    [$inst getName] $selected $added $pile_radius $px $py]
+}
+note "logic cells: $cell_points, [llength $on_macros] more moved off the macros,\
+ $pad_points pad points and $pile_points points beside selecting pads"
 set nearest [lrepeat [llength $logic] 1e9]
 proc cover {x y} {
   set i 0
@@ -307,8 +386,9 @@ foreach unit {u_decoder.u_parser u_decoder.u_issue u_compressor.u_match u_reg_ri
 #
 # The cells left beyond reach are counted in bins, and each new cluster goes
 # to the free place that brings the most of them within reach, until none is
-# left. The target leaves 5 um for legalization.
-set reach 145.0
+# left. The target leaves 13 um for legalization and for the cells that
+# the later stages add.
+set reach 137.0
 set bin 20.0
 set span [expr {int(ceil($reach / $bin))}]
 while 1 {
@@ -417,6 +497,196 @@ foreach cluster $clusters {
   incr index
 }
 set clusters $kept
+
+# Merged clusters
+#
+# The fill puts clusters beside grid nodes for a few cells each. Two grid or
+# fill clusters are replaced by one wherever a free place reaches every cell
+# that no third cluster reaches. The clusters that alone reach the fewest
+# cells are tried first, each with its nearest partner first.
+proc in_circle {circle point} {
+  lassign $circle cx cy radius
+  expr {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy) <= $radius + 1e-6}
+}
+
+# Circle with two points on its diameter, or through three
+proc circle_through {a b {c {}}} {
+  lassign $a ax ay
+  lassign $b bx by
+  if {$c eq ""} {
+    return [list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}] [expr {hypot($ax - $bx, $ay - $by) / 2.0}]]
+  }
+  lassign $c cx cy
+  set d [expr {2.0 * ($ax * ($by - $cy) + $bx * ($cy - $ay) + $cx * ($ay - $by))}]
+  if {abs($d) < 1e-9} {
+    set best {}
+    foreach pair [list [list $a $b] [list $a $c] [list $b $c]] {
+      set circle [circle_through {*}$pair]
+      if {$best eq "" || [lindex $circle 2] > [lindex $best 2]} {
+        set best $circle
+      }
+    }
+    return $best
+  }
+  set a2 [expr {$ax * $ax + $ay * $ay}]
+  set b2 [expr {$bx * $bx + $by * $by}]
+  set c2 [expr {$cx * $cx + $cy * $cy}]
+  set ux [expr {($a2 * ($by - $cy) + $b2 * ($cy - $ay) + $c2 * ($ay - $by)) / $d}]
+  set uy [expr {($a2 * ($cx - $bx) + $b2 * ($ax - $cx) + $c2 * ($bx - $ax)) / $d}]
+  return [list $ux $uy [expr {hypot($ax - $ux, $ay - $uy)}]]
+}
+
+# Smallest circle around points (Welzl), on a shuffled copy with a fixed
+# seed, which keeps the expected time linear
+proc smallest_circle {points} {
+  expr {srand(1)}
+  set points [lmap item [lsort -real -index 0 [lmap point $points {list [expr {rand()}] $point}]] {lindex $item 1}]
+  set circle [list {*}[lindex $points 0] 0.0]
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set a [lindex $points $i]
+    if {[in_circle $circle $a]} {
+      continue
+    }
+    set circle [list {*}$a 0.0]
+    for {set j 0} {$j < $i} {incr j} {
+      set b [lindex $points $j]
+      if {[in_circle $circle $b]} {
+        continue
+      }
+      set circle [circle_through $a $b]
+      for {set k 0} {$k < $j} {incr k} {
+        set point [lindex $points $k]
+        if {![in_circle $circle $point]} {
+          set circle [circle_through $a $b $point]
+        }
+      }
+    }
+  }
+  return $circle
+}
+
+set point_bins {}
+set index 0
+foreach point $logic {
+  lassign $point x y
+  dict lappend point_bins [list [expr {int(($x - $core_x0) / $bin)}] [expr {int(($y - $core_y0) / $bin)}]] $index
+  incr index
+}
+
+proc reached_points {cx cy} {
+  set i0 [expr {int(($cx - $::core_x0) / $::bin)}]
+  set j0 [expr {int(($cy - $::core_y0) / $::bin)}]
+  set found {}
+  for {set i [expr {$i0 - $::span - 1}]} {$i <= $i0 + $::span + 1} {incr i} {
+    for {set j [expr {$j0 - $::span - 1}]} {$j <= $j0 + $::span + 1} {incr j} {
+      if {![dict exists $::point_bins [list $i $j]]} {
+        continue
+      }
+      foreach index [dict get $::point_bins [list $i $j]] {
+        lassign [lindex $::logic $index] x y
+        if {hypot($x - $cx, $y - $cy) <= $::reach} {
+          lappend found $index
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set merging 1
+while {$merging} {
+  set merging 0
+  set members [lmap cluster $clusters {reached_points {*}[lrange $cluster 0 1]}]
+  set reached_by [lrepeat [llength $logic] {}]
+  set c 0
+  foreach indices $members {
+    foreach index $indices {
+      lset reached_by $index end+1 $c
+    }
+    incr c
+  }
+
+  set order {}
+  set c 0
+  foreach cluster $clusters {
+    if {[lindex $cluster 3] in {grid fill}} {
+      set alone 0
+      foreach index [lindex $members $c] {
+        if {[llength [lindex $reached_by $index]] == 1} {
+          incr alone
+        }
+      }
+      lappend order [list $c $alone]
+    }
+    incr c
+  }
+
+  foreach item [lsort -integer -index 1 $order] {
+    set c [lindex $item 0]
+    lassign [lindex $clusters $c] cx cy
+    set partners {}
+    set n 0
+    foreach cluster $clusters {
+      set distance [expr {hypot([lindex $cluster 0] - $cx, [lindex $cluster 1] - $cy)}]
+      if {$n != $c && [lindex $cluster 3] in {grid fill} && $distance <= 2 * $reach} {
+        lappend partners [list $n $distance]
+      }
+      incr n
+    }
+    foreach partner [lsort -real -index 1 $partners] {
+      set n [lindex $partner 0]
+      set points {}
+      foreach index [lsort -unique -integer [concat [lindex $members $c] [lindex $members $n]]] {
+        set only 1
+        foreach k [lindex $reached_by $index] {
+          if {$k != $c && $k != $n} {
+            set only 0
+            break
+          }
+        }
+        if {$only} {
+          lappend points [lindex $logic $index]
+        }
+      }
+      if {[llength $points] == 0} {
+        continue
+      }
+      lassign [smallest_circle $points] ux uy radius
+      if {$radius > $reach} {
+        continue
+      }
+      set pair [list [lindex $clusters $c] [lindex $clusters $n]]
+      set kept $clusters
+      set clusters [lreplace $clusters [expr {max($c, $n)}] [expr {max($c, $n)}]]
+      set clusters [lreplace $clusters [expr {min($c, $n)}] [expr {min($c, $n)}]]
+      set place [free_place $ux $uy [expr {$reach - $radius}]]
+      if {$place ne ""} {
+        lassign [footprint {*}$place] x0 y0 x1 y1
+        set mx [expr {($x0 + $x1) / 2}]
+        set my [expr {($y0 + $y1) / 2}]
+        set covered 1
+        foreach point $points {
+          if {hypot([lindex $point 0] - $mx, [lindex $point 1] - $my) > $reach} {
+            set covered 0
+            break
+          }
+        }
+        if {$covered} {
+          add_cluster {*}$place merged
+          note [format "%s cluster at (%.0f %.0f) and %s cluster at (%.0f %.0f) merged at (%.0f %.0f)" \
+            [lindex $pair 0 3] {*}[lrange [lindex $pair 0] 0 1] [lindex $pair 1 3] {*}[lrange [lindex $pair 1] 0 1] $mx $my]
+          set merging 1
+          break
+        }
+      }
+      set clusters $kept
+    }
+    if {$merging} {
+      break
+    }
+  }
+}
+
 set nearest [lrepeat [llength $logic] 1e9]
 foreach cluster $clusters {
   cover {*}[lrange $cluster 0 1]

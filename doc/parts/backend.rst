@@ -220,9 +220,15 @@ node. A node on a macro, in a halo or within 25 um of a macro's pin edge moves t
 free rows within half a pitch, or is dropped. The decoder's parser and issue stages, the
 compressor's match unit and the register ring get one more cluster each at the centre of their
 cells. Further clusters then fill the gaps, each at the free place that brings the most logic
-cells within 145 um, and grid or fill clusters that are not needed are taken out again. The
-rows beside each signal pad count as logic, since detailed placement moves the port registers
-there. The keep-out has no rows, so no cluster enters it. The clusters are placed, not fixed,
+cells within 137 um, which leaves 13 um for legalization and for the cells that later stages
+add. Grid or fill clusters that are not needed are taken out again, and two grid or fill
+clusters are merged into one wherever a free place reaches every cell that no third cluster
+reaches (the smallest circle round those cells decides). The plan counts as logic the cells
+on the macros, at their nearest row, and the nearest row point of each signal pad, since
+detailed placement moves the port registers there. Beside ``out_ready``, whose pad selects the
+output link's 20 pad registers through multiplexers, detailed placement piles those registers
+and multiplexers and the tree stage adds its lag cells among them, so every point within 65
+um of that pad counts as logic too. The keep-out has no rows, so no cluster enters it. The clusters are placed, not fixed,
 and detailed placement legalizes them.
 
 In r17 the stage placed 69 clusters. The floorplan check read the following on the detailed
@@ -244,8 +250,31 @@ are not covered by that plan, and on the final layout one buffer of the core res
 the nearest cluster, which misses the 150 um target. Repair now places each tree buffer at the
 group member nearest the group's centre. Rerun from r17's tree database, the worst tree buffer
 lay 132.4 um from the nearest spare cell, against 155.5 um before (distances to the nearest
-``spare_*`` instance on the repair stage's output, not the check's figure on the final layout). The area share
-falls from 1.98% to 1.81% as the tree, repair and the ECO add cells.
+``spare_*`` instance on the repair stage's output, not the check's figure on the final
+layout). The area share falls from 1.98% to 1.81% as the tree, repair and the ECO add cells.
+
+In r19 the reset tree was no longer the farthest, but the output link's select multiplexers
+were, at 160.5 um after the tree stage and 163.5 um on the final layout (147.1 um on the
+detailed placement). The old plan counted the pile beside ``out_ready`` as one pad point. The
+plan above (pile points, planning reach 137 um, merged clusters) was run on r19's global
+placement through the repair stage, at four threads, with the floorplan check on each
+database:
+
+========================== ========================= =========================
+figure                     r19's plan                new plan
+========================== ========================= =========================
+clusters                   69                        68
+spare area, ``6_dpl.odb``  16,400 um2, 1.98%         16,163 um2, 1.96%
+farthest, ``6_dpl.odb``    147.1 um                  140.8 um
+farthest, ``7_1_cts.odb``  160.5 um                  140.8 um
+farthest, ``7_2_repair``   163.5 um                  140.8 um
+hold cells after repair    94 (0.17%)                107 (0.19%)
+========================== ========================= =========================
+
+The same stages at four threads gave r19's reports and cell positions with the old plan.
+The 65 um pile radius is the extent measured in r19, so a change to the port register
+placement or the lag cells must revisit it, and the share leaves room for one more cluster
+before 2%.
 
 A metal-only change keeps every front-end layer and the contacts (NWell, Activ, GatPoly, the
 implants and Cont) and the front-end fill as released, and changes only Metal1 to TopMetal2 and
