@@ -17,10 +17,13 @@ variant `kilim-shift`.** `make signoff` ran once from a clean clone of it (run r
 faults, record), with `signoff/pending` empty. Eight own checks passed and two failed, on
 project targets that sign-off does not judge: `margins` (the guard band) and `floorplan` (the
 spare cells; see What is open). A second build of the same commit in another folder (r17b)
-gave the same database at every stage and the same GDS byte for byte. The head of `main` has a
-later ECO (b6b696c), a fixed floorplan check (2d70e07) and two repair changes (4681400,
-618d0d5), and is not signed off as a whole. Its first run (r19) failed sign-off on one new
-buffer's open supply pins, since fixed (runs record, r19).
+gave the same database at every stage and the same GDS byte for byte. Commit 618d0d5, the candidate for release 1.4, has
+the later ECO (b6b696c), the fixed floorplan check (2d70e07) and a driver for the `in_ready`
+pad (4681400, 618d0d5). Its `make signoff` from a clean clone (run r20) gave `SIGNOFF PASS
+kilim: 29 passed`, with func setup at +0.130 ns, and its second build (r20b) is equal at every
+stage and in the GDS. The sign-off of `kilim-shift` in the same run was still going when this
+was written (runs record, r20). The head of `main` has a new spare plan after it (84b795e),
+which has not been signed off.
 Release 1.3 adds spare-cell clusters for metal-only changes, a flow that repeats, an extraction
 that reads as sign-off does, and a guard band, which is met for hold and missed for setup at
 one output port (see What is open).
