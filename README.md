@@ -8,75 +8,71 @@ the compressor codes the rotated tile again for the output link. A daisy-chained
 sets rotation and chain depth and reads status. The chip has nine SRAMs, 64 pads and four
 staggered scan shift groups.
 
-<img src="runs/pictures/r17_final.png" alt="Routed and filled layout of run r17, release 1.3" width="420">
+<img src="runs/pictures/r20_final.png" alt="Routed and filled layout of run r20, release 1.4" width="420">
 
-**Release 1.3 is commit 58951f0, signed off for the level `kilim` and its shift-workload
-variant `kilim-shift`.** `make signoff` ran once from a clean clone of it (run r17, 4 h 37 min at
-8 threads, sharing the machine with other builds) and gave `SIGNOFF PASS kilim: 29 passed` and
+**Release 1.4 is commit 618d0d5, signed off for the level `kilim` and its shift-workload
+variant `kilim-shift`.** `make signoff` ran once from a clean clone of it (run r20, 4 h 24 min at
+8 threads, with a second build beside it) and gave `SIGNOFF PASS kilim: 29 passed` and
 `SIGNOFF PASS kilim-shift: 29 passed` (not applicable for both: frozen, rebuilt, levels,
-faults, record), with `signoff/pending` empty. Eight own checks passed and two failed, on
-project targets that sign-off does not judge: `margins` (the guard band) and `floorplan` (the
-spare cells; see What is open). A second build of the same commit in another folder (r17b)
-gave the same database at every stage and the same GDS byte for byte. Commit 618d0d5, the candidate for release 1.4, has
-the later ECO (b6b696c), the fixed floorplan check (2d70e07) and a driver for the `in_ready`
-pad (4681400, 618d0d5). Its `make signoff` from a clean clone (run r20) gave `SIGNOFF PASS
-kilim: 29 passed`, with func setup at +0.130 ns, and its second build (r20b) is equal at every
-stage and in the GDS. The sign-off of `kilim-shift` in the same run was still going when this
-was written (runs record, r20). The head of `main` has a new spare plan after it (84b795e),
-which has not been signed off.
-Release 1.3 adds spare-cell clusters for metal-only changes, a flow that repeats, an extraction
-that reads as sign-off does, and a guard band, which is met for hold and missed for setup at
-one output port (see What is open).
+faults, record), with `signoff/pending` empty. Nine own checks passed and one failed, on a
+project target that sign-off does not judge: `floorplan`, at the spare reach (see What is
+open). A second build of the same commit in another folder (r20b) gave the same database at
+every stage and the same GDS byte for byte. Release 1.4 adds a driver for the `in_ready` pad,
+which brings func setup at the slow corner from +0.075 to +0.130 ns, and the ECO that keeps
+every core pin within 90% of its limits, so the guard band is met in full. The head of `main`
+has a new spare plan after the release (84b795e), which reaches every logic cell within
+140.8 um on a flow run to the GDS (r21) and is not signed off.
 
-Release 1.2 (9826847, run r15) passed once and did not pass when it was rebuilt: `make signoff`
+Release 1.3 (58951f0, run r17) was signed off with the setup guard band missed at `in_ready`
+(+0.075 ns) and eight core pins between 90% and 99% of their limits. Release 1.2 (9826847, run r15) passed once and did not pass when it was rebuilt: `make signoff`
 on a clean clone of its design (run r16) gave SIGNOFF FAIL for both levels, with func setup at
 -0.003 ns and one pin at 301.3 fF against 300 fF, because the flow did not repeat and the
 release had almost no margin at sign-off. Release 1.1 (d07e9b0, r14) differed from 1.2 only in
 the Makefile's sign-off target, and release 1.0 (446582b, r13) had failed on Metal2 density in
-one window. The README's figures are r17's.
+one window. The README's figures are r20's.
 
 ## Targets and results
 
 Every figure names the run that made it (records in `runs/runs.rst`, main sign-off figures in
-`runs/signoff.csv`). r17 is one `make signoff` from a clean clone of commit 58951f0: the flow
+`runs/signoff.csv`). r20 is one `make signoff` from a clean clone of commit 618d0d5: the flow
 from synthesis to the filled GDS and the hand-off views, then `signoff` in full on `kilim` and on
 `kilim-shift` (the shift workload for power and IR drop), the IR reports and the own checks.
 Timing figures come from `signoff`, which extracts the routed layout and times each mode and
-corner in a session of its own. r17b is a second build of the same commit, through the GDS.
+corner in a session of its own. r20b is a second build of the same commit, through the GDS.
 
 | target | specification | result | run |
 |---|---|---|---|
-| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r17 |
-| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r17 |
-| testbench | every run passes | bench 17 of 17 items; coverage 98.8% of lines, 98.4% of branches | r17 |
-| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r17 |
-| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r17 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r17 |
-| instances | about 31,000 (ceiling 62,000) | 47,432 synthesized, 34,574 logic cells; 51,935 placed | r17 |
-| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r17 |
-| starting utilization | 50% | 50.0% (cells and memories) | r17 |
-| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.075 ns slow, +1.916 typical, +2.699 fast; TNS 0 | r17 |
-| shift and capture setup | 20 ns test clock | +2.410 ns slow, +5.921 typical, +7.658 fast; TNS 0 | r17 |
-| hold, every mode | met at every corner | func +0.132 / +0.095 / +0.051 ns (slow, typical, fast); shift +0.105 / +0.080 / +0.054; capture +0.105 / +0.080 / +0.051 | r17 |
-| insertion delay | at most 3.5 ns from the pad, slow | 3.216 ns at most (late-derated, own check), mean 2.690 ns | r17, own check |
-| clock-pin slew | at most 150 ps at the typical corner | 102.8 ps | r17 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (electrical 28 of 28; the pads facing the board held to their tables) | r17 |
-| hold buffers | under 8% of cell area | 0.34% (189 cells) | r17, own check |
-| shift groups | no edge over 30% of flops | 25.0% (1,757, 1,756, 1,756 and 1,756 flops with the spare flops) | r17, own check |
-| scan chains | eight, lengths within 2% | 879 and 7 x 878 flops, 0.11% apart | r17, own check |
-| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r17, own check |
-| global route overflow | none | 0 | r17 |
-| router and antenna violations | none | 0 and 0 | r17 |
-| DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r17 |
-| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r17 |
-| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.49%, VSS 0.45% | r17 |
-| IR drop, shift workload | as above | VDD 0.10%, VSS 0.09% | r17 |
-| power | reported | func workload 139.2 mW (57.5 mW of it in the pads), shift workload 28.4 mW | r17 |
-| repeatable build | two builds of one commit equal | every stage database, the final DEF and netlist and the GDS equal (19 of 19 files) | r17, r17b |
-| setup guard band | at least +0.10 ns at the slow corner, every mode | missed: func +0.075 ns at the `in_ready` output port; every other endpoint +0.28 ns or more | r17 |
-| hold guard band | at least +0.03 ns at the fast corner, every mode | +0.051 ns | r17 |
-| load guard band | slew and capacitance at most 90% of the limit on core pins | missed: 8 core pins between 90% and 99% (worst a slew of 2.47 of 2.51 ns); the later ECO's flow figure is 87.3% at worst (r18, not signed off) | r17, r18 |
-| spare cells | every kind in each cluster; 1% to 2% of the cell area; a cluster within 150 um of every logic cell | 69 clusters, 1.81% of the cell area; 147.1 um at detailed placement, 165.1 um on the final layout (missed at one reset-tree buffer) | r17, own check |
+| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r20 |
+| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r20 |
+| testbench | every run passes | bench 17 of 17 items; coverage 98.8% of lines, 98.4% of branches | r20 |
+| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r20 |
+| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r20 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r20 |
+| instances | about 31,000 (ceiling 62,000) | 47,432 synthesized, 34,574 logic cells; 51,894 placed | r20 |
+| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r20 |
+| starting utilization | 50% | 50.0% (cells and memories) | r20 |
+| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.130 ns slow, +1.889 typical, +2.685 fast; TNS 0 | r20 |
+| shift and capture setup | 20 ns test clock | +2.059 ns slow, +5.726 typical, +7.621 fast; TNS 0 | r20 |
+| hold, every mode | met at every corner | func +0.155 / +0.093 / +0.051 ns (slow, typical, fast); shift +0.200 / +0.127 / +0.053; capture +0.155 / +0.093 / +0.051 | r20 |
+| insertion delay | at most 3.5 ns from the pad, slow | 3.176 ns at most (late-derated, own check), mean 2.655 ns | r20, own check |
+| clock-pin slew | at most 150 ps at the typical corner | 92.5 ps | r20 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (electrical 28 of 28; the pads facing the board held to their tables) | r20 |
+| hold buffers | under 8% of cell area | 0.34% (190 cells) | r20, own check |
+| shift groups | no edge over 30% of flops | 25.0% (1,759 of 7,027 flops on the busiest edge, spare flops included) | r20, own check |
+| scan chains | eight, lengths within 2% | 879 and 7 x 878 flops, 0.11% apart | r20, own check |
+| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r20, own check |
+| global route overflow | none | 0 | r20 |
+| router and antenna violations | none | 0 and 0 | r20 |
+| DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r20 |
+| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r20 |
+| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.49%, VSS 0.45% | r20 |
+| IR drop, shift workload | as above | VDD 0.10%, VSS 0.09% | r20 |
+| power | reported | func workload 139.3 mW (57.5 mW of it in the pads), shift workload 28.4 mW | r20 |
+| repeatable build | two builds of one commit equal | every stage database, the final DEF and netlist and the GDS equal (19 of 19 files) | r20, r20b |
+| setup guard band | at least +0.10 ns at the slow corner, every mode | +0.130 ns (func, `in_ready`) | r20 |
+| hold guard band | at least +0.03 ns at the fast corner, every mode | +0.051 ns | r20 |
+| load guard band | slew and capacitance at most 90% of the limit on core pins | 87.8% at worst (a capacitance), slew 84.5% (own check `margins`) | r20, own check |
+| spare cells | every kind in each cluster; 1% to 2% of the cell area; a cluster within 150 um of every logic cell | 69 clusters, 1.79% of the cell area; missed: 163.5 um on the final layout (147.1 um placed) at the output link's select multiplexers; the head's plan gives 140.8 um (r21, not signed off) | r20, r21, own check |
 
 ## RTL freeze
 
@@ -89,7 +85,7 @@ report) and window bank 0's read near a tile's end (DR-19, from a failing bench 
 Closed: specification, interface and review table (`doc/`), reference model, RTL of every unit
 at full size with all nine memories and 64 pads, the top-level testbench (12 runs, coverage,
 mutants), constraints for func, shift and capture, and the whole flow from synthesis to the
-filled GDS with its seal ring and the hand-off views. In r17 sign-off passed every check at the
+filled GDS with its seal ring and the hand-off views. In r20 sign-off passed every check at the
 level `kilim` (29 passed: among them gatesim, rtl, equiv, crossings, slack at every mode and
 corner, clocks, electrical, DRC, LVS, antenna, routing, IR drop, power and the goals) and
 the same 29 checks for the shift-workload variant (`signoff/kilim-shift.toml`: the same
@@ -97,33 +93,25 @@ configuration with the shift workload for power and IR drop), in the same `make 
 `signoff/pending` is empty.
 
 Since release 1.2 the flow repeats: every order it takes comes from names, and two builds of
-58951f0 in two folders (r17, r17b) are equal at every stage and in the GDS, which is written
+618d0d5 in two folders (r20, r20b) are equal at every stage and in the GDS, which is written
 without time stamps (`make compare-builds A=DIR B=DIR` names the first stage that differs). The
 flow's extraction scales the corners as sign-off does, and its last ECO check now reads
-sign-off's slack within a picosecond. The core holds 69 clusters of spare cells for metal-only
+sign-off's slack within a picosecond. The guard band against sign-off is met: setup +0.130
+ns at the slow corner, hold +0.051 ns at the fast corner, and every core pin within 87.8% of
+its limits (own check `margins`). The core holds 69 clusters of spare cells for metal-only
 changes, scanned in their shift groups (integration notes, Spare cells). The core reset is a
 planned buffer tree. `make signoff` checks every tool and module it needs before it starts.
 
 Open, each with its figure and cause:
 
-- Setup guard band: +0.10 ns at the slow corner is missed at the `in_ready` output port, which
-  has +0.075 ns in r17. The path is the `in_clk` pad, the test clock multiplexer, one buffer,
-  the flop and the output pad into the board's 10 pF. A buffer that drives the pad beside the
-  flop (4681400) gave +0.130 ns in sign-off's slack check in r19, whose sign-off failed on that
-  buffer's supply pins (back-end document, Margin against sign-off).
-- Load guard band: in r17 eight core pins stayed between 90% and 99% of their slew or
-  capacitance limit. The ECO after r17 (commit b6b696c, run r18) ends with every core pin at
-  87.3% or less in its own check, whose extraction is sign-off's, but r18's sign-off did not
-  finish in this session, so the current head is not signed off as a whole.
-- Spare reach: on the final layout one reset-tree buffer is 165.1 um from the nearest cluster
-  (target 150 um; 147.1 um on the detailed placement). With the tree buffers at their sinks
-  (4681400), r19's farthest cells are the output link's select multiplexers at 163.5 um, which
-  the tree stage's lag cells push 45 um away from the clusters planned at global placement.
-- The own check `margins` holds the final layout to the guard bands and fails on r17 for the
-  items above. In r17 the own check `floorplan` also failed on the spare cells' share of the
-  area, which it read as 0.89% because it counted the fill cells. The check now leaves them
-  out, and on r17's final database it reads 1.81% (spare_area passes, spare_reach fails as
-  above).
+- Spare reach: in the release one logic cell lies farther than 150 um from a spare cluster,
+  163.5 um on r20's final layout (147.1 um on the detailed placement). The farthest cells are
+  the output link's select multiplexers, which detailed placement piles beside the `out_ready`
+  pad and the tree stage's lag cells then push 45 um further from the clusters planned at
+  global placement. The own check `floorplan` fails on it. The head's spare plan (84b795e)
+  counts that pile in the plan and merges clusters, and reached 140.8 um with 68 clusters
+  (1.78% of the cell area) on the final layout of a flow run (r21, four threads). It has not
+  been signed off.
 - Four mutants survive in the whole draw and four in the control draw, with the reasons in the
   verification document (Mutant survivors). The ECO's setup repair in a later round can stop
   with a segmentation fault in the global router (seen in r11, handled by keeping the round
@@ -175,8 +163,8 @@ function checks of `signoff` (lock, design, bench, coverage, mutants), the model
 tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
 scan checks and their negative cases, an early sign-off of the placed database, the scan shift
 simulation and the own sign-off checks on made-up inputs, and ends with a line
-`N passed, M failed`. On a fresh clone of 454e191 with an empty HOME it gave 17 passed, 0
-failed, in 26 min 42 s at 8 threads.
+`N passed, M failed`. On a fresh clone of 9e8e2fe with an empty HOME it gave 17 passed, 0
+failed, in 38 min 17 s at 4 threads, beside a sign-off run (454e191: 26 min 42 s at 8 threads).
 
 | command | does |
 |---|---|
@@ -188,7 +176,7 @@ failed, in 26 min 42 s at 8 threads.
 | `make cts repair global-route detail-route eco finish views` | clock tree to the filled GDS and the hand-off views |
 | `make pinout readback` | the pad table, and every view read back |
 | `make own-checks` | the own sign-off checks on the final views |
-| `make signoff` | checks its tools and modules, then everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), `signoff` in full on the shift-workload variant, the IR reports, and the own checks (r17 took 4 h 37 min at 8 threads, with other builds sharing the machine: flow 108 min, `signoff` on `kilim` about 77 min and on the variant about 77 min) |
+| `make signoff` | checks its tools and modules, then everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), `signoff` in full on the shift-workload variant, the IR reports, and the own checks (r20 took 4 h 24 min at 8 threads, with other builds sharing the machine: flow 98 min, `signoff` on `kilim` and on the variant about 75 min each) |
 | `make compare-builds A=DIR B=DIR` | two build folders compared stage by stage; names the first stage that differs |
 | `make test` | the CI items |
 
