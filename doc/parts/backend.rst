@@ -394,13 +394,18 @@ and pad pin in 0.500 ns and gave the pad 0.24 ns of input slew. Repair now puts 
 ``sg13g2_buf_8`` (``in_ready_pad_driver``, dont_touch) beside the flop to drive the pad and the
 fan-out buffer, so that the flop drives only that buffer. On r17's final layout in the placement
 estimate this gave +42 ps, and the repair stage rerun from r17's tree database read the path
-at +0.084 ns against +0.029 ns in the same estimate. The sign-off figure is in the record of the
-next run.
-Every other setup endpoint had at least +0.28 ns,
-and hold at the fast corner was +0.051 ns. Eight core pins stayed between 90% and 99% of their
-limit after the last round in r17, the worst a slew of 2.47 ns against 2.51 ns on a long net
-from an ``sg13g2_o21ai_1``. The ECO of r17 buffered such drivers only at violations, and
-buffered some of them three times without effect, which the ECO now avoids (run r18).
+at +0.084 ns against +0.029 ns in the same estimate. In sign-off the path rose from +0.075 ns
+(r17) to +0.130 ns (r20): clock to Q 0.356 ns instead of 0.500, the driver 0.158 ns, and the
+pad 4.311 ns instead of 4.380 with a sharper input edge. The buffer is connected to the supply
+before it is made dont_touch, since global connection passes over dont_touch cells (r19 left
+its supply pins open and failed sign-off's grid and ir checks).
+In r17 every other setup endpoint had at least +0.28 ns, and hold at the fast corner was
++0.051 ns. Eight core pins stayed between 90% and 99% of their limit after the last round in
+r17, the worst a slew of 2.47 ns against 2.51 ns on a long net from an ``sg13g2_o21ai_1``. The
+ECO of r17 buffered such drivers only at violations, and buffered some of them three times
+without effect, which the ECO now avoids. In r20 the own check ``margins`` read the worst core
+pin at 87.8% of its capacitance limit and the worst slew at 84.5%, and hold at the fast corner
+stayed at +0.051 ns, so every figure of the band is met.
 
 Slow stages are sized up in repair. After setup repair every gate on a path within 0.3 ns of
 the worst whose output slew passes 0.6 ns at the slow corner takes the next stronger cell of its
