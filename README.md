@@ -163,8 +163,8 @@ function checks of `signoff` (lock, design, bench, coverage, mutants), the model
 tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
 scan checks and their negative cases, an early sign-off of the placed database, the scan shift
 simulation and the own sign-off checks on made-up inputs, and ends with a line
-`N passed, M failed`. On a fresh clone of 9e8e2fe with an empty HOME it gave 17 passed, 0
-failed, in 38 min 17 s at 4 threads, beside a sign-off run (454e191: 26 min 42 s at 8 threads).
+`N passed, M failed`. On a fresh clone of 26fad73 with an empty HOME it gave 17 passed, 0
+failed, in 23 min 1 s at 8 threads.
 
 | command | does |
 |---|---|
