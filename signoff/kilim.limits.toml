@@ -118,8 +118,8 @@ load_ff = 10000
 figure = "bench_noise_tile_cycles"
 max = 2100
 
-# Outline: the west and east pad rows set a 2,530 um square die, larger than
-# the 50% core needs
+# Outline: a ceiling of 2,530 um square on the die. The core's 50% starting
+# utilization, which sets the die, is held by the floorplan check.
 [[goal]]
 figure = "die_area_um2"
 max = 6400900
