@@ -11,22 +11,21 @@ layout integrator need on top. Figures from a layout name the run that made them
 Clocks
 ======
 
-=========== ============== ========= ==============================================================
-clock       source         frequency notes
-=========== ============== ========= ==============================================================
-core_clk    pad, board     100 MHz   the core and output link; 50 MHz test clock in test mode
-in_clk      pad, from the  100 MHz   forwarded with the input link's data, asynchronous to core_clk;
-            controller               may stop between words
-ring_clk    pad, from the  10 MHz    runs only during ring accesses, asynchronous to core_clk
-            controller
-out_clk     pad, to the    core_clk  ``core_clk`` forwarded from the root of the core clock tree
+=========== ============== =========== ==============================================================
+clock       source         frequency   notes
+=========== ============== =========== ==============================================================
+core_clk    pad, board     100 MHz     the core and output link; 50 MHz test clock in test mode
+in_clk      pad, from the  100 MHz     forwarded with the input link's data, asynchronous to core_clk;
+            controller                 may stop while the link is idle
+ring_clk    pad, from the  10 MHz at   runs only during ring accesses, not necessarily regular,
+            controller     most        asynchronous to core_clk
+out_clk     pad, to the    core_clk    ``core_clk`` forwarded from the root of the core clock tree
             print engine
-=========== ============== ========= ==============================================================
+=========== ============== =========== ==============================================================
 
 ``out_clk`` leaves its pad about 5.2 ns after the ``core_clk`` edge at its pin at the slow corner
-(r08, 5.23 ns), and the print engine takes it as the output link's clock. The controller must
-give at least four more rising edges of ``in_clk`` after the last word before it stops the clock,
-so that the word reaches the core side of the input FIFO.
+(r08, 5.23 ns), and the print engine takes it as the output link's clock. The interface
+document gives when the controller may stop ``in_clk`` (Input link).
 
 Reset
 =====

@@ -28,7 +28,8 @@ out_clk         out   1       (clock)    output-link clock, core_clk forwarded
 out_data        out   16      out_clk    output-link word; scan outputs on bits 7 to 0
 out_valid       out   1       out_clk    output-link word valid
 out_ready       in    1       out_clk    print engine can take a word
-ring_clk        in    1       (clock)    register-ring clock, 10 MHz, runs only during accesses
+ring_clk        in    1       (clock)    register-ring clock, period 100 ns or longer, not
+                                         necessarily regular, runs only during accesses
 ring_din        in    1       ring_clk   register-ring serial data in
 ring_latch      in    1       ring_clk   register-ring latch strobe
 ring_dout       out   1       ring_clk   register-ring serial data out
@@ -51,9 +52,8 @@ clocked by the same edge. A word is transferred at every rising edge of ``in_clk
 until the word is transferred. The chip never withdraws a word that it has accepted, and
 ``in_ready`` may change at any edge.
 
-``in_clk`` may stop between words. After the last transfer the controller gives at least
-four more rising edges of ``in_clk`` before stopping it, so that the word reaches the
-core side of the input FIFO.
+``in_clk`` may stop only while ``in_valid`` is 0, and only after the four rising edges that
+follow the last transfer.
 
 Timing at the pins: ``in_data`` and ``in_valid`` arrive between 0 and 4.5 ns after the
 ``in_clk`` edge. ``in_ready`` is valid 4.0 ns before the next ``in_clk`` edge, into 10 pF.
@@ -65,8 +65,9 @@ Output link
 ``out_data`` and ``out_valid`` on the rising edge of ``out_clk``, and the print engine samples
 them on the next rising edge. The print engine launches ``out_ready`` on the rising edge of
 ``out_clk``. A word is transferred at every rising edge of ``out_clk`` at which ``out_valid``
-and ``out_ready`` are both 1. The chip holds ``out_data`` and ``out_valid`` while ``out_ready``
-is 0, and can present a new word after every transfer.
+and ``out_ready`` are both 1. Once ``out_valid`` is 1, the chip holds ``out_data`` and
+``out_valid`` until the word is transferred. ``out_valid`` may rise while ``out_ready`` is 0.
+The chip can present a new word after every transfer.
 
 Timing at the pins: ``out_data`` and ``out_valid`` meet a 4.0 ns output delay against
 ``out_clk`` into 10 pF, and ``out_ready`` arrives between 0 and 4.5 ns after ``out_clk``.
@@ -116,7 +117,7 @@ bits   field        meaning
 5      ERROR        sticky error flag
 6      BUSY         a tile was inside the chip
 7      reserved     reads 0
-15:8   TILES_OUT    tiles that have left on the output link, modulo 256
+15:8   TILES_OUT    ``status_tile_out`` toggles since reset, modulo 256
 ====== ============ =====================================================
 
 The ring cannot wait for the core at the latch edge, because ``ring_clk`` may stop right after
@@ -137,10 +138,11 @@ A setting latched at a ring_clk edge applies to every tile whose first token the
 takes later than 6 core_clk cycles after that edge, and to no tile whose first token was taken
 before the edge. For a tile that starts between the two, either setting can apply.
 
-A latch is accepted only when the previous transfer has been acknowledged, which takes at
-most 4 ``ring_clk`` edges after the latch at the ring's 10 MHz. A latch that arrives earlier is
-ignored: the settings stay as they were and the shift register keeps its contents. Because an
-access shifts 16 bits first, this never happens in normal use.
+A latch is accepted only when the previous transfer has been acknowledged. A latch that
+arrives earlier is ignored: the settings stay as they were and the shift register keeps its
+contents. Because an access shifts 16 bits first, this never happens in normal use. The
+specification gives the ``ring_clk`` edges on which a latch is ignored or taken (Register ring,
+Setting transfer).
 
 ERROR_CLEAR takes effect when the core copies the settings. An error in the same cycle keeps
 the flag set.
@@ -149,7 +151,7 @@ Status pins
 ===========
 
 The status pins change on ``core_clk`` and the board samples them through its own
-synchronizers.
+synchronizers. Every status pin is 0 while the core is in reset.
 
 =============== ====================================================================
 pin             meaning
@@ -160,6 +162,11 @@ status_error    1 after a malformed token, until ERROR_CLEAR or reset
 status_tile_in  toggles when the decoder has produced the last byte of a tile
 status_tile_out toggles when the last word of a tile is transferred on the output link
 =============== ====================================================================
+
+``status_busy`` is 1 at the latest 16 ``core_clk`` cycles after the first ``in_clk`` edge that
+follows the transfer of the word that completes a tile's first token. ``status_tile_out``
+toggles, and ``status_busy`` falls with the chip's last tile, at the first ``core_clk`` edge
+after the edge that transfers the tile's last word.
 
 A malformed token is a copy whose distance reaches before the start of the tile, or whose
 length runs past the end of the tile. The specification (Decoder) gives what the decoder

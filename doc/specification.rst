@@ -181,11 +181,12 @@ cycles after the compressor takes the byte that completes its hash (for position
 2,047, the tile's last byte), measured to the cycle in which the output link takes the word
 that holds the literal's last bit, with the output link ready. Where the next token is a long
 copy, the literal's last bits would wait in the packer for the copy's length. The packer then
-sends a flush token, which costs at most 16 bits of link bandwidth. A tile's last word leaves
-the compressor at most 64 cycles after the compressor takes the tile's last rotated word at
-depth 1, whether or not another tile follows.
+sends a flush token, which costs at most 24 bits of link bandwidth (the token and the padding
+to the end of the word in which it ends). A tile's last word leaves the compressor at most 64
+cycles after the compressor takes the tile's last rotated word at depth 1, whether or not
+another tile follows.
 
-``COMPARE_LANES`` is a parameter of the compressor from 4 to 8. It is set after the first
+``COMPARE_LANES`` is a parameter of the compressor from 6 to 8. It is set after the first
 synthesis so that the chip comes nearest 31,000 instances.
 
 Memories
@@ -244,14 +245,17 @@ head table        clear after reset against the first tile         Compressor de
 Clocks, resets and modes
 ========================
 
-=========== ===================== ======================================= ==========================
+=========== ===================== ======================================= ==============================================
 clock       source                period                                  relation
-=========== ===================== ======================================= ==========================
+=========== ===================== ======================================= ==============================================
 core_clk    pad ``core_clk``      10 ns in func, 20 ns in shift, capture  main clock and test clock
-in_clk      pad ``in_clk``        10 ns                                   asynchronous to core_clk
-ring_clk    pad ``ring_clk``      100 ns                                  asynchronous to core_clk
+in_clk      pad ``in_clk``        10 ns                                   asynchronous to core_clk; the input FIFO works
+                                                                          at any frequency ratio, and the pin timing is
+                                                                          given for a 10 ns period
+ring_clk    pad ``ring_clk``      100 ns or longer, not necessarily       asynchronous to core_clk
+                                  regular
 out_clk     port ``out_clk``      that of core_clk                        forwarded from the root
-=========== ===================== ======================================= ==========================
+=========== ===================== ======================================= ==============================================
 
 Every flop except the stagger counter belongs to one of four shift groups, each with its own
 clock gate at the root of the core tree. In shift, a free-running 2-bit counter on the ungated

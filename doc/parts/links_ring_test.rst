@@ -107,9 +107,11 @@ differs from the acknowledge, the core, at one edge, copies the holding register
 the acknowledge. The acknowledge passes a two-stage synchronizer on ``ring_clk``, reset by the
 ring handshake reset. With a 10 ns core clock the settings are in force at most four core
 cycles after the latch edge (three, plus one where the first synchronizer stage goes
-metastable), well inside the six cycles that the interface allows. The acknowledge is back
-before the third ``ring_clk`` edge after the latch, so a latch on the third edge is normally
-taken and one on the fourth is always taken. A latch on the next edge is always ignored.
+metastable), well inside the six cycles that the interface allows. The acknowledge flips in
+the same cycle, so it is back before the next ``ring_clk`` edge, which comes at least 100 ns
+after the latch, and its synchronizer passes it on that edge and the one after. A latch on the
+next edge or the one after is always ignored, and one from the third edge on is taken while
+``core_clk`` runs and the core is out of reset.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
@@ -127,7 +129,7 @@ bits    field       value captured at the transfer
 5       ERROR       the error flag as it is after this transfer's ERROR_CLEAR
 6       BUSY        ``status_busy`` at that edge
 7       reserved    0
-15:8    TILES_OUT   tiles sent on the output link before that edge, modulo 256
+15:8    TILES_OUT   the ``status_tile_out`` toggles made before that edge, modulo 256
 ======= =========== ======================================================================
 
 For example, a controller writes rotation 1 in access A, then runs accesses B and C with the

@@ -67,8 +67,9 @@ tile bytes           each output tile equals the rotated input tile at a setting
 tokens               the token stream, flush tokens removed, equals the compressor model's at an
                      allowed depth
 tile boundaries      a tile's last word is padded with zeros, and no copy leaves its tile
-output hold          ``out_valid`` and ``out_data`` do not change while ``out_ready`` is 0 (in test
-                     mode ``out_data[15:8]``, since bits 7 to 0 carry the scan outputs)
+output hold          ``out_valid`` and ``out_data`` do not change while ``out_valid`` is 1 and
+                     ``out_ready`` is 0 (in test mode ``out_data[15:8]``, since bits 7 to 0 carry
+                     the scan outputs)
 reset                ``in_ready`` and ``out_valid`` are 0 in reset, ``in_ready`` stays 0 before
                      the third ``in_clk`` edge after release
 status pins          ``status_tile_in`` toggles once per decoded tile, ``status_tile_out`` within
@@ -91,12 +92,13 @@ The ring's read word is taken as the status that the core sampled when it took t
 the access two before. Whether that sample shows the settings of that access or of the one
 before it is left open, but it must stay the same through a run.
 
-Status pins change a few cycles after the event they report, so the bench allows 3 cycles
-(``PIN_LAG``) after a tile's last word for ``status_tile_out``, and 16 cycles (``BUSY_LAG``)
-from the first token's word for ``status_busy`` to rise, which covers four ``in_clk`` edges and
-the FIFO synchronizer. In reset, the pins are judged from the second ``core_clk`` edge after
-``rst_n`` falls, because a simulation that starts with a reset net already low only applies it
-at a clock edge. For the same reason the power-on reset gives ``ring_clk`` three edges.
+The bench gives ``status_tile_out`` and the fall of ``status_busy`` 3 cycles (``PIN_LAG``) after
+a tile's last word, two more than the interface document allows (Status pins). It gives
+``status_busy`` 16 cycles (``BUSY_LAG``) to rise, counted from the transfer of the first
+token's word, one ``in_clk`` edge earlier than the interface document counts. In reset, the
+pins are judged from the second ``core_clk`` edge after ``rst_n`` falls, because a simulation
+that starts with a reset net already low only applies it at a clock edge. For the same reason
+the power-on reset gives ``ring_clk`` three edges.
 
 Runs
 ----
@@ -137,7 +139,7 @@ backpressure two tiles starting 5A, 00 x n, 11 with    the word ending the secon
              ``out_ready`` 1; then random              within 12 cycles of the first word;
              ``out_ready`` with stalls, ``in_valid``   every tile exact under back-pressure, and
              gaps, ``in_clk`` stops, flush tokens and  ``out_data`` and ``out_valid`` held while
-             random padding in the input; then a       ``out_ready`` is 0
+             random padding in the input; then a       ``out_valid`` is 1 and ``out_ready`` is 0
              noise and a pattern tile under each of
              ``out_ready`` toggling every cycle,
              falling in the cycle a word is first
