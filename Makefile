@@ -109,14 +109,17 @@ check: place
 	$(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/6_dpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/6_dpl.odb $(OPENROAD) scripts/check_routing_layers.tcl
 
-# A macro moved into the keep-out, and chains stitched 17% apart in length,
+# A macro moved into the keep-out, chains stitched 17% apart in length, a
+# spare cluster short of its multiplexer and a core grown to a 46% start
 # must each make the check fail on that item, whatever signoff/pending holds.
 check-negative: place
 	@mkdir -p $(BUILD)/negative
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_macro_in_keep_out.tcl
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_chains_unequal.tcl
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_spares_missing.tcl
-	@for case in 6_dpl:keep_out_macros 6_dpl_chains:scan_chains 6_dpl_spares:spare_clusters; do \
+	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_sparse_start.tcl
+	@for case in 6_dpl:keep_out_macros 6_dpl_chains:scan_chains 6_dpl_spares:spare_clusters \
+	    6_dpl_sparse:utilization; do \
 	  db=$${case%%:*}; item=$${case##*:}; \
 	  if $(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/negative/$$db.odb CHECK_PENDING=/dev/null \
 	      $(OPENROAD) scripts/check_floorplan.tcl \

@@ -77,12 +77,8 @@ odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 
 # Die and core. The core edge follows from the starting utilization, and the
 # die adds the pad ring and the core ring on each side. The die must also
-# hold the longest pad row. The kit's rules show no marker with pads
-# abutting, supply pads included (run record "Pad gap"), so no gap is
-# required.
-set pad_width 80.0
+# hold the longest pad row.
 set corner_size 180.0
-set pad_gap_min 0.0
 set io_offset [expr {$pad_ring_depth - $corner_size}]
 
 set pads_per_edge 0

@@ -6,6 +6,10 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # floorplan
 set core_utilization 0.50
 set pad_ring_depth 320.0
+set pad_width 80.0
+# The kit's rules show no marker with pads abutting, supply pads included
+# (run record "Pad gap"), so the die for the pads takes no gap.
+set pad_gap_min 0.0
 set core_ring_space 35.0
 set keep_out_fraction 0.2
 set remove_abc_buffers 1

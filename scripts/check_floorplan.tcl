@@ -139,17 +139,18 @@ if {$start_property eq "NULL"} {
   dict for {edge names} $document_pinout {
     set pads_per_edge [expr {max($pads_per_edge, [llength $names])}]
   }
-  # 320 um of pad ring on each side, 80 um pads with 10 um of filler between
-  set die_for_pads [expr {640.0 + $pads_per_edge * 90.0}]
+
+  # Die for the longest pad row, derived as in the floorplan script
+  set die_for_pads [expr {2 * $pad_ring_depth + $pads_per_edge * ($pad_width + $pad_gap_min)}]
   set pad_bound [expr {[um [$die dx]] <= ceil($die_for_pads / 10.0) * 10.0 + 1e-3}]
   if {$pad_bound} {
     set ok [expr {$start <= 0.52}]
   } else {
     set ok [expr {$start >= 0.48 && $start <= 0.52}]
   }
-  result utilization $ok [format "start %.1f%%, placed %.1f%%, die %.0f um, pad-bound die %.0f um%s" \
+  result utilization $ok [format "start %.1f%%, placed %.1f%%, die %.0f um, pads need %.0f um, %s" \
     [expr {100 * $start}] [expr {100 * $now}] [um [$die dx]] $die_for_pads \
-    [expr {$pad_bound ? ", pad-bound" : ""}]]
+    [expr {$pad_bound ? "pad-bound (start at most 52%)" : "area-bound (start 48% to 52%)"}]]
 }
 
 # Keep-out

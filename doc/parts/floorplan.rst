@@ -325,9 +325,10 @@ place            the above, then port registers, repair and detailed placement (
 placed-timing    slow-corner func timing with placement parasitics (``reports/placed_timing.rpt``)
 picture          layout picture (``reports/kilim_placed.png``)
 check            the floorplan and scan targets on ``6_dpl.odb``
-check-negative   the check on three broken copies, which must fail: one with a window bank moved
+check-negative   the check on four broken copies, which must fail: one with a window bank moved
                  into the keep-out, one with chains stitched 17% apart in length, one with a
-                 spare cluster short of its multiplexer
+                 spare cluster short of its multiplexer, one with die and core grown to a 46%
+                 start
 scan-negative    the scan scripts on broken copies of a small netlist (``tests/scan``)
 scan-check       scan-negative, then on a netlist written from ``6_dpl.odb``: the shift group
                  check, the tester's chain definition (``scan/chains.txt``) and the shift
@@ -347,7 +348,8 @@ list with the floorplan script.
 item                            passes when
 =============================== ===============================================================
 core_square                     the core's sides differ by at most a row and a site
-utilization                     the start is 48 to 52%, or at most 52% on a pad-bound die
+utilization                     the start is 48 to 52%, or at most 52% where the pad rows
+                                set the die, as derived in Die and core
 keep_out_placement_blockage     a hard blockage covers the square of a fifth of the core edge
 keep_out_routing_blockages      blockages on Metal1 to Metal5 cover it
 keep_out_cells, _macros, _pins  no cell, macro, pad or pin overlaps it
