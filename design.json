@@ -42,10 +42,10 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload",
-      "+test=white",
+      "+test=copies,white",
       "+test=rotations",
       "+test=repeat",
-      "+test=drain",
+      "+test=drain,latency",
       "+test=depth8",
       "+test=settings +seed=3",
       "+test=backpressure +seed=5",

@@ -67,6 +67,9 @@ module kilim_tb;
   localparam int BUSY_LAG = 16;
   localparam int DEPTH_TOLERANCE = 8;
 
+  // The chip's COMPARE_LANES, at which the latency cases are built
+  localparam int CASE_LANES = 6;
+
   // Scan chain heads: the in_clk domain's flops open chain 0, the ring_clk domain's open chain 6
   localparam int IN_DOMAIN_FLOPS = 297;
   localparam int RING_DOMAIN_FLOPS = 27;
@@ -79,6 +82,8 @@ module kilim_tb;
   // Run state. The clock processes wait for started, so that nothing runs on values the
   // simulator may have filled in at time 0.
   string test_name;
+  string tests[$];
+  realtime test_start_ns;
   real core_period = 10.0;
   real in_period = 10.0;
   real in_phase = 3.7;
@@ -159,6 +164,7 @@ module kilim_tb;
     int depth;
     int probes;
     int counted;
+    int redirects;
     int flushes;
     bit done;
     int choices;
@@ -175,6 +181,7 @@ module kilim_tb;
       rotation = -1;
       depth = -1;
       probes = 0;
+      redirects = 0;
       flushes = 0;
       done = 0;
       token_word = 0;
@@ -283,12 +290,16 @@ module kilim_tb;
     end
   end
 
+  // Each test of a run sets its own limit, counted from its start
   initial begin
     wait (started);
-    while (watchdog_ns == 0) #1000.0;
-    #(watchdog_ns);
-    fail($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
-    finish_run();
+    forever begin
+      #1000.0;
+      if (watchdog_ns > 0 && $realtime > test_start_ns + watchdog_ns) begin
+        fail($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
   end
 
   always @(negedge rst_n) begin
@@ -558,6 +569,7 @@ module kilim_tb;
             record.depth = depths[i];
             record.probes = model.probes;
             record.counted = model.counted;
+            record.redirects = model.redirects;
           end
           any = 1;
         end else if (mismatch == "") begin
@@ -912,6 +924,18 @@ module kilim_tb;
                records[i].out_last_cycle - records[i - 1].out_last_cycle);
   endfunction
 
+  // Index of the token that starts at the byte, or -1
+  function automatic int token_at(token_t tokens[$], int position);
+    int p;
+    p = 0;
+    foreach (tokens[i]) begin
+      if (p == position) return i;
+      if (p > position) return -1;
+      p += (tokens[i].kind == COPY) ? int'(tokens[i].length) : 1;
+    end
+    return -1;
+  endfunction
+
   // Tiles
 
   function automatic stream_c latency_stream(int zeros);
@@ -1026,6 +1050,71 @@ module kilim_tb;
     $display("FIGURE white_tile_cycles %0.1f", white);
     if (white > NOISE_TARGET / 3.0) fail($sformatf("white tiles take %0.1f cycles, over a third of %0d", white, NOISE_TARGET));
     if (white > noise / 3.0) fail($sformatf("white tiles take %0.1f cycles, over a third of noise tiles (%0.1f)", white, noise));
+  endtask
+
+  // Segments of 300 to 700 bytes, each repeating its own 4 to 40 random bytes. The phases of
+  // a segment have distinct hashes and no two neighbouring positions share one, so at depth 1
+  // the head is the byte one period back and every position is inserted on its own.
+  function automatic tile_c periodic_tile();
+    tile_c tile;
+    int start;
+    int period;
+    int length;
+    bit clash;
+    tile = new();
+    start = 0;
+    while (start < TILE_BYTES) begin
+      period = random.range(4, 40);
+      length = random.range(300, 700);
+      if (TILE_BYTES - start - length < 300) length = TILE_BYTES - start;
+      do begin
+        for (int i = 0; i < period; i++) tile.b[start + i] = 8'(random.next());
+        for (int i = start + period; i < start + length; i++) tile.b[i] = tile.b[i - period];
+        clash = 0;
+        for (int q = (start >= 2) ? start - 2 : 0; q + 3 < start + length && q < LAST_HASHED; q++)
+          if (compressor_model_c::hash(tile, q) == compressor_model_c::hash(tile, q + 1)) clash = 1;
+        for (int i = 0; i < period; i++)
+          for (int j = i + 1; j < period; j++)
+            if (compressor_model_c::hash(tile, start + i) == compressor_model_c::hash(tile, start + j)) clash = 1;
+      end while (clash);
+      start += length;
+    end
+    return tile;
+  endfunction
+
+  task automatic test_copies();
+    int first;
+    int last;
+    int tiles;
+    int redirects;
+    longint total;
+    real noise;
+    watchdog_ns = 400_000;
+    power_on();
+    ring_write(0, 1, 0);
+    for (int i = 0; i < 6; i++) void'(send(noise_stream(random, "noise")));
+    for (int i = 0; i < 4; i++) void'(send(literal_stream(periodic_tile(), random, "periodic")));
+    wait_done(40_000);
+    print_intervals(0, 5);
+    noise = mean_interval(2, 5);
+    first = 6;
+    last = 9;
+    tiles = last - first + 1;
+    redirects = 0;
+    for (int i = first; i <= last; i++) begin
+      $display("  tile %0d (%s): %0d cycles, %0d redirects", i, records[i].stream.name,
+               records[i].out_last_cycle - records[i - 1].out_last_cycle, records[i].redirects);
+      redirects += records[i].redirects;
+    end
+    total = records[last].out_last_cycle - records[first - 1].out_last_cycle;
+    $display("noise tiles in this run: %0.1f cycles; periodic tiles: %0.1f cycles, %0.1f redirects a tile",
+             noise, real'(total) / tiles, real'(redirects) / tiles);
+
+    // Copies over varied data advance a byte a cycle, as literals do, so the periodic tiles
+    // together may differ from as many noise tiles only by a cycle for each redirect.
+    if (real'(total) > noise * tiles + redirects || real'(total) < noise * tiles - redirects)
+      fail($sformatf("periodic tiles take %0.1f cycles a tile and noise tiles %0.1f, %0.1f apart with %0.1f redirects a tile",
+                     real'(total) / tiles, noise, real'(total) / tiles - noise, real'(redirects) / tiles));
   endtask
 
   task automatic test_rotations();
@@ -1153,6 +1242,59 @@ module kilim_tb;
     void'(send(run_end_stream(8'h00)));
     void'(send(white_stream(random, 8'h00, "white 00")));
     wait_done(12_000);
+  endtask
+
+  // Noise whose bytes 103 to 359 repeat the bytes 12 before them, so that a copy cut at 257
+  // bytes ends on the word boundary at 360 and literals follow
+  function automatic stream_c capped_copy_stream();
+    tile_c tile;
+    token_t unchecked[$];
+    int index;
+    do begin
+      tile = noise_tile(random);
+      for (int p = 103; p < 360; p++) tile.b[p] = tile.b[p - 12];
+      if (tile.b[360] == tile.b[348]) tile.b[360] = ~tile.b[360];
+      void'(model.code_tile(tile, 1, CASE_LANES, unchecked, 0));
+      index = token_at(model.predicted, 103);
+    end while (index != 103 || model.predicted[index] != copy_token(257, 12)
+               || model.predicted[index + 1].kind != LITERAL);
+    return literal_stream(tile, random, "copy of 257 ending at 360");
+  endfunction
+
+  // Noise around a window in which a copy of 3 at byte 528 is followed by a full-lane match
+  // at 531 whose first extension step differs, then by literals from 537
+  function automatic stream_c short_extension_stream();
+    byte unsigned window [137] = '{
+      8'h01, 8'hff, 8'hf0, 8'h80, 8'h80, 8'h00, 8'h00, 8'h00, 8'h01, 8'h40, 8'h08, 8'h00, 8'h27, 8'h78, 8'ha1, 8'h46,
+      8'h01, 8'hff, 8'hf5, 8'h55, 8'h55, 8'h54, 8'h60, 8'h00, 8'h00, 8'h96, 8'he0, 8'hb5, 8'hef, 8'h8f, 8'hf2, 8'h06,
+      8'h01, 8'hff, 8'hf0, 8'h00, 8'h00, 8'h00, 8'h6f, 8'hff, 8'hfe, 8'h09, 8'h43, 8'h4a, 8'h58, 8'h9a, 8'hdb, 8'h65,
+      8'h01, 8'hff, 8'hf5, 8'h55, 8'h54, 8'h54, 8'h8f, 8'hff, 8'hfe, 8'had, 8'h88, 8'h6b, 8'h6f, 8'he5, 8'hab, 8'h37,
+      8'h01, 8'hff, 8'hf8, 8'h80, 8'h00, 8'h00, 8'h8f, 8'hff, 8'hfe, 8'h6d, 8'hb0, 8'h6b, 8'h61, 8'h77, 8'h10, 8'h06,
+      8'h01, 8'hff, 8'hf5, 8'h55, 8'h55, 8'h55, 8'h6f, 8'hff, 8'hfe, 8'h49, 8'h59, 8'h4a, 8'h49, 8'h6b, 8'h70, 8'h57,
+      8'h01, 8'hff, 8'hf0, 8'h00, 8'h00, 8'h01, 8'hb0, 8'h00, 8'h01, 8'h16, 8'hf0, 8'hb5, 8'h9d, 8'h8f, 8'h3f, 8'h6e,
+      8'h01, 8'hff, 8'hf5, 8'h55, 8'h55, 8'h45, 8'h7f, 8'hff, 8'hfe, 8'h72, 8'h4c, 8'h94, 8'h8d, 8'h9e, 8'h51, 8'hec,
+      8'h01, 8'hff, 8'hf0, 8'h80, 8'h80, 8'h00, 8'h00, 8'h00, 8'h01};
+    tile_c tile;
+    token_t unchecked[$];
+    int index;
+    do begin
+      tile = noise_tile(random);
+      foreach (window[i]) tile.b[400 + i] = window[i];
+      void'(model.code_tile(tile, 1, CASE_LANES, unchecked, 0));
+      index = token_at(model.predicted, 528);
+    end while (index < 0 || model.predicted[index] != copy_token(3, 32) || model.predicted[index + 1] != copy_token(6, 128)
+               || model.predicted[index + 2].kind != LITERAL);
+    return literal_stream(tile, random, "copy of 6 at 531");
+  endfunction
+
+  task automatic test_latency();
+    watchdog_ns = 200_000;
+    power_on();
+    ring_write(0, 1, 0);
+    void'(send(capped_copy_stream()));
+    wait_done(8000);
+    void'(send(short_extension_stream()));
+    wait_done(8000);
   endtask
 
   task automatic test_depth8();
@@ -1831,12 +1973,49 @@ module kilim_tb;
     capture_tiles(3, 1);
   endtask
 
+  // A run may name several tests, such as +test=drain,latency, which follow each other
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        tests.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "white": test_white();
+      "rotations": test_rotations();
+      "repeat": test_repeat();
+      "drain": test_drain();
+      "depth8": test_depth8();
+      "settings": test_settings();
+      "backpressure": test_backpressure();
+      "malformed": begin
+        test_malformed();
+        status_checks();
+      end
+      "capture": test_capture();
+      "resets": test_resets();
+      "shift": test_shift();
+      "status": test_status();
+      "latency": test_latency();
+      "copies": test_copies();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // Main
 
   initial begin
     string period_text;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
     core_period = 10.0;
     if ($value$plusargs("period_ns=%s", period_text)) core_period = period_text.atoreal();
     seed = 1;
@@ -1892,7 +2071,7 @@ module kilim_tb;
     forget_state();
 
     // in_clk is asynchronous: its own phase, and within 1% of 10 ns in some runs
-    case (test_name)
+    case (tests[0])
       "settings", "backpressure": in_period = 9.93;
       "resets", "malformed": in_period = 10.07;
       default: in_period = 10.0;
@@ -1901,30 +2080,16 @@ module kilim_tb;
     $display("run %s: core_clk %0.2f ns, in_clk %0.2f ns, seed %0d", test_name, core_period, in_period, seed);
     started = 1;
 
-    case (test_name)
-      "workload": test_workload();
-      "white": test_white();
-      "rotations": test_rotations();
-      "repeat": test_repeat();
-      "drain": test_drain();
-      "depth8": test_depth8();
-      "settings": test_settings();
-      "backpressure": test_backpressure();
-      "malformed": begin
-        test_malformed();
-        status_checks();
-      end
-      "capture": test_capture();
-      "resets": test_resets();
-      "shift": test_shift();
-      "status": test_status();
-      default: fail({"unknown run ", test_name});
-    endcase
+    foreach (tests[i]) begin
+      watchdog_ns = 0;
+      test_start_ns = $realtime;
+      run_test(tests[i]);
 
-    // nothing more may leave
-    if (test_name != "shift") begin
-      wait_cycles(200);
-      if (next_out != records.size()) fail("tiles are missing at the end of the run");
+      // nothing more may leave
+      if (tests[i] != "shift") begin
+        wait_cycles(200);
+        if (next_out != records.size()) fail("tiles are missing at the end of the run");
+      end
     end
     begin
       bit lanes_left;

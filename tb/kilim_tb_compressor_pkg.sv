@@ -14,6 +14,7 @@ package kilim_tb_compressor_pkg;
     token_t predicted[$];
     int probes;
     int counted;
+    int redirects;
     string mismatch;
 
     function new();
@@ -55,7 +56,9 @@ package kilim_tb_compressor_pkg;
     // tables, and compares with the observed tokens (flush tokens removed) where check
     // is set. A copy whose distance is another candidate with the same best count is
     // accepted. probes counts chain reads, the failing one included; counted counts
-    // the candidates beyond the head that were taken.
+    // the candidates beyond the head that were taken. redirects counts, at depth 1, the
+    // most redirects that the tokens can cost: one where an extended copy starts, and one
+    // where any copy ends unless it ends the tile, whose redirect every tile has.
     function bit code_tile(tile_c tile, int depth, int lanes, token_t observed[$], bit check);
       int head_table [HASHES];
       int chain_table [TILE_BYTES];
@@ -79,6 +82,7 @@ package kilim_tb_compressor_pkg;
       predicted.delete();
       probes = 0;
       counted = 0;
+      redirects = 0;
       mismatch = "";
       ok = 1;
       k = 0;
@@ -121,6 +125,8 @@ package kilim_tb_compressor_pkg;
         if (best_c >= 0 && best_m >= 3) begin
           length = (best_m == lanes) ? common(tile, best_c, p, MAX_COPY) : best_m;
           token = copy_token(length, p - best_c);
+          if (best_m == lanes) redirects++;
+          if (p + length < TILE_BYTES - 2) redirects++;
         end else begin
           length = 1;
           token = literal_token(tile.b[p]);

@@ -373,6 +373,15 @@ package kilim_tb_pkg;
     return stream;
   endfunction
 
+  // The bytes of a tile, each as a literal, so the decoder hands them on unchanged
+  function automatic stream_c literal_stream(tile_c tile, prng_c random, string name);
+    stream_c stream;
+    stream = new(name);
+    foreach (tile.b[i]) stream.tokens.push_back(literal_token(tile.b[i]));
+    pack(stream, random);
+    return stream;
+  endfunction
+
   // One literal, then distance-1 copies of at most 257 bytes
   function automatic stream_c white_stream(prng_c random, int value, string name);
     stream_c stream;

@@ -103,6 +103,10 @@ the power-on reset gives ``ring_clk`` three edges.
 Runs
 ----
 
+A run may name several tests, which follow each other in one simulation. Sign-off takes at most
+twelve runs, so the latency test runs behind drain (``+test=drain,latency``) and the copies test
+ahead of white (``+test=copies,white``).
+
 Every run uses its own seed, a ``core_clk`` period from ``+period_ns``, an ``in_clk`` of its
 own phase, and in four runs an ``in_clk`` period 0.7% off 10 ns. Inputs are launched 0.5 to
 4.5 ns after their clock's edge (ring inputs 1 to 40 ns), and outputs are sampled just before
@@ -128,6 +132,16 @@ repeat       first tile after reset, identical glyph   tokens and bytes, no copy
 drain        single tiles with no successor (noise, a  last word within 2,600 cycles of the last   DR-5
              match ending at byte 2,047, a run of      input word; runs ending at byte 2,047
              0xFF), then runs into white tiles         stay in their tile
+latency      a noise tile whose bytes 103 to 359       the compressor's assertion that a
+             repeat those 12 before (a copy of 257     literal's word leaves within 12 cycles of
+             ending at byte 360), then one with a      its hash byte; tokens and bytes
+             copy of 3 at byte 528 and a copy of 6 at
+             531, as literals at depth 1, rotation 0
+copies       6 noise tiles, then 4 tiles of segments   the periodic tiles take the noise tiles'
+             that repeat 4 to 40 random bytes, as      cycles of the run, within one cycle for
+             literals at depth 1, back to back         each redirect that the model's tokens
+                                                       give (an extended copy's start, a copy's
+                                                       end)
 depth8       5 noise tiles at depth 1, then 4 at       each tile's cycles equal the depth-1        DR-3, DR-9
              depth 8, then 8 pattern tiles at depth    figure plus one per chain read predicted
              8, 1, 3, 5 and 7 and every rotation       by the model, within 8 cycles; pattern
