@@ -202,9 +202,127 @@ module compressor_tb;
     for (int i = 0; i < 2048; i++) tiles[t][i] = tiles[from][i];
   endfunction
 
+  // noise whose bytes 103 to 359 repeat the bytes 12 before them
+  function automatic void make_capped_copy(int t);
+    make_noise(t);
+    for (int p = 103; p < 360; p++) tiles[t][p] = tiles[t][p - 12];
+    if (tiles[t][360] == tiles[t][348]) tiles[t][360] = ~tiles[t][360];
+  endfunction
+
+  // noise around a window that ends in a copy of 3 at byte 528 and a copy of 6 at 531
+  function automatic void make_short_extension(int t);
+    byte unsigned window [137] = '{
+      8'h01, 8'hff, 8'hf0, 8'h80, 8'h80, 8'h00, 8'h00, 8'h00, 8'h01, 8'h40, 8'h08, 8'h00, 8'h27, 8'h78, 8'ha1, 8'h46,
+      8'h01, 8'hff, 8'hf5, 8'h55, 8'h55, 8'h54, 8'h60, 8'h00, 8'h00, 8'h96, 8'he0, 8'hb5, 8'hef, 8'h8f, 8'hf2, 8'h06,
+      8'h01, 8'hff, 8'hf0, 8'h00, 8'h00, 8'h00, 8'h6f, 8'hff, 8'hfe, 8'h09, 8'h43, 8'h4a, 8'h58, 8'h9a, 8'hdb, 8'h65,
+      8'h01, 8'hff, 8'hf5, 8'h55, 8'h54, 8'h54, 8'h8f, 8'hff, 8'hfe, 8'had, 8'h88, 8'h6b, 8'h6f, 8'he5, 8'hab, 8'h37,
+      8'h01, 8'hff, 8'hf8, 8'h80, 8'h00, 8'h00, 8'h8f, 8'hff, 8'hfe, 8'h6d, 8'hb0, 8'h6b, 8'h61, 8'h77, 8'h10, 8'h06,
+      8'h01, 8'hff, 8'hf5, 8'h55, 8'h55, 8'h55, 8'h6f, 8'hff, 8'hfe, 8'h49, 8'h59, 8'h4a, 8'h49, 8'h6b, 8'h70, 8'h57,
+      8'h01, 8'hff, 8'hf0, 8'h00, 8'h00, 8'h01, 8'hb0, 8'h00, 8'h01, 8'h16, 8'hf0, 8'hb5, 8'h9d, 8'h8f, 8'h3f, 8'h6e,
+      8'h01, 8'hff, 8'hf5, 8'h55, 8'h55, 8'h45, 8'h7f, 8'hff, 8'hfe, 8'h72, 8'h4c, 8'h94, 8'h8d, 8'h9e, 8'h51, 8'hec,
+      8'h01, 8'hff, 8'hf0, 8'h80, 8'h80, 8'h00, 8'h00, 8'h00, 8'h01};
+    make_noise(t);
+    foreach (window[i]) tiles[t][400 + i] = window[i];
+  endfunction
+
+  // Segments of 300 to 700 bytes, each repeating its own 4 to 40 random bytes, with distinct
+  // hashes for the phases of a segment and none shared by neighbouring positions
+  function automatic void make_periodic(int t);
+    int start;
+    int period;
+    int length;
+    bit clash;
+    start = 0;
+    while (start < 2048) begin
+      period = $urandom_range(4, 40);
+      length = $urandom_range(300, 700);
+      if (2048 - start - length < 300) length = 2048 - start;
+      do begin
+        for (int i = 0; i < period; i++) tiles[t][start + i] = 8'($urandom);
+        for (int i = start + period; i < start + length; i++) tiles[t][i] = tiles[t][i - period];
+        clash = 0;
+        for (int q = (start >= 2) ? start - 2 : 0; q + 3 < start + length && q < 2045; q++)
+          if (hash_at(t, q) == hash_at(t, q + 1)) clash = 1;
+        for (int i = 0; i < period; i++)
+          for (int j = i + 1; j < period; j++)
+            if (hash_at(t, start + i) == hash_at(t, start + j)) clash = 1;
+      end while (clash);
+      start += length;
+    end
+  endfunction
+
   function automatic void plan(int t, int depth);
     tile_depth[t] = depth;
     model_tile(t);
+  endfunction
+
+  // index of the expected token that starts at the byte, or -1
+  function automatic int token_at(int t, int position);
+    int p;
+    p = 0;
+    for (int n = 0; n < exp_count[t]; n++) begin
+      if (p == position) return n;
+      if (p > position) return -1;
+      p += (exp_kind[t][n] == 1) ? exp_len[t][n] : 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit is_copy(int t, int n, int length, int distance);
+    return n >= 0 && n < exp_count[t] && exp_kind[t][n] == 1 && exp_len[t][n] == length && exp_dist[t][n] == distance;
+  endfunction
+
+  function automatic bit is_literal(int t, int n);
+    return n >= 0 && n < exp_count[t] && exp_kind[t][n] == 0;
+  endfunction
+
+  // At depth 1 an extended copy redirects the issue stage where it starts, and any copy
+  // where it ends, unless it ends the tile, whose redirect every tile has.
+  function automatic int redirects(int t);
+    int p;
+    int count;
+    p = 0;
+    count = 0;
+    for (int n = 0; n < exp_count[t]; n++) begin
+      if (exp_kind[t][n] == 1) begin
+        if (exp_len[t][n] >= LANES) count++;
+        if (p + exp_len[t][n] < 2046) count++;
+        p += exp_len[t][n];
+      end else begin
+        p++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Plans a tile of the latency cases at depth 1, drawing its random bytes again until the
+  // reference coder sends the tokens of the case
+  function automatic void add_latency_case(bit extension);
+    int head_saved [512];
+    int chain_saved [2048];
+    int t;
+    int n;
+    bit fits;
+    t = planned;
+    head_saved = model_head;
+    chain_saved = model_chain;
+    do begin
+      model_head = head_saved;
+      model_chain = chain_saved;
+      if (extension) begin
+        make_short_extension(t);
+        plan(t, 1);
+        n = token_at(t, 528);
+        fits = is_copy(t, n, 3, 32) && is_copy(t, n + 1, 6, 128) && is_literal(t, n + 2);
+      end else begin
+        make_capped_copy(t);
+        plan(t, 1);
+        n = token_at(t, 103);
+        fits = n == 103 && is_copy(t, n, 257, 12) && is_literal(t, n + 1);
+      end
+    end while (!fits);
+    tile_timed[t] = 1'b1;
+    planned++;
   endfunction
 
   // stimulus
@@ -543,6 +661,7 @@ module compressor_tb;
       3: make_repeats(t);
       4: make_symbols(t);
       5: make_halftone(t);
+      7: make_periodic(t);
       default: copy_tile(t, t - 1);
     endcase
     tile_timed[t] = timed;
@@ -573,6 +692,29 @@ module compressor_tb;
         $error("tile %0d: %0.0f cycles at depth 8, expected %0.1f", t, measured, base + real'(link_reads[t]));
         errors++;
       end
+    end
+  endfunction
+
+  // Copies over varied data advance a byte a cycle, as literals do, so the periodic tiles
+  // together may differ from as many noise tiles only by a cycle for each redirect.
+  function automatic void check_periodic(int noise_first, int first, int count);
+    real noise;
+    real total;
+    int allowed;
+    noise = mean_cycles(noise_first, 4);
+    total = mean_cycles(first, count) * count;
+    allowed = 0;
+    for (int t = first; t < first + count; t++) begin
+      $display("CYCLES periodic tile %0d: %0d, %0d redirects", t, take_cycle[(t + 1) * 512] - take_cycle[t * 512],
+               redirects(t));
+      allowed += redirects(t);
+    end
+    $display("CYCLES noise depth 1: %0.1f per tile, periodic: %0.1f per tile with %0.1f redirects",
+             noise, total / count, real'(allowed) / count);
+    if (total > noise * count + allowed || total < noise * count - allowed) begin
+      $error("periodic tiles take %0.1f cycles a tile and noise tiles %0.1f, %0.1f apart with %0.1f redirects a tile",
+             total / count, noise, total / count - noise, real'(allowed) / count);
+      errors++;
     end
   endfunction
 
@@ -664,6 +806,20 @@ module compressor_tb;
     add(3, 3, 1'b1);
     add(0, 1, 1'b1);
     run_until_done(200000);
+
+    // Latency cases: a copy of 257 that ends on a word boundary, and a copy of 6 that is a
+    // full-lane match at 6 lanes, each followed by literals
+    add_latency_case(1'b0);
+    add_latency_case(1'b1);
+    run_until_done(20000);
+
+    // periodic tiles between noise tiles, back to back
+    series = planned;
+    for (int i = 0; i < 6; i++) add(0, 1, 1'b1);
+    for (int i = 0; i < 4; i++) add(7, 1, 1'b1);
+    add(0, 1, 1'b1);
+    run_until_done(200000);
+    check_periodic(series + 1, series + 6, 4);
 
     if (handoff_index != handoff_cycle.size()) begin
       $error("%0d tokens handed to the packer, %0d decoded", handoff_cycle.size(), handoff_index);

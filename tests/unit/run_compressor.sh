@@ -1,10 +1,19 @@
 #!/bin/sh
-# Compressor unit test with the kit's SRAM models; argument: COMPARE_LANES (default 8)
+# Compressor unit test with the kit's SRAM models; argument: COMPARE_LANES (default 6, then 8)
 set -e
-lanes=${1:-8}
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+if [ $# -eq 0 ]; then
+  status=0
+  for lanes in 6 8; do
+    sh "$0" "$lanes" || status=1
+  done
+  exit $status
+fi
+
+lanes=$1
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-build=${BUILD_DIR:-$root/build/unit/compressor_l$lanes}
+build=${BUILD_DIR:-$root/build/unit/compressor}/lanes$lanes
 mkdir -p "$build"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
