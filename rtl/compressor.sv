@@ -196,6 +196,8 @@ module compressor #(parameter int COMPARE_LANES = 8) (
     .window_written    (window_word),
     .token_room        (token_room),
     .insert_need       (insert_need),
+    .insert_pos        (insert_pos),
+    .window_idle       (pend_count == 2'd0),
     .run_start         (run_start),
     .chain_walk_low    (chain_walk_low),
     .chain_walk_high   (chain_walk_high),

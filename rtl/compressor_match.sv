@@ -31,6 +31,8 @@ module compressor_match #(
   input  logic [10:0]      window_written,
   input  logic             token_room,
   input  logic             insert_need,
+  input  logic [12:0]      insert_pos,
+  input  logic             window_idle,
   input  logic [12:0]      run_start,
   output logic             chain_walk_low,
   output logic             chain_walk_high,
@@ -59,14 +61,18 @@ module compressor_match #(
   localparam logic [3:0] LANES = 4'(L);
 
   // Bytes past the issue position before a word is taken. A token start issued in the
-  // cycle of a take can turn into an extension whose first step is decided eight cycles
-  // later, so the bytes taken may reach at most L - 2 past it, or the literals behind that
-  // copy would miss their bound.
+  // cycle before a take can turn into an extension, and the literal behind a copy of L
+  // bytes is then decided 11 cycles after the start, so the word taken may hold no hash
+  // byte past that copy. That needs the first step issued right after the decision, from
+  // window words before the step's word. At TAKE_AHEAD = L - 2 (6 lanes) a word is therefore
+  // taken that far ahead only with the window's write queue empty.
   localparam int TAKE_AHEAD = (L - 2 < 4) ? L - 2 : 4;
 
   // Above depth 1 no literal bound applies, and the walk of a position needs the next
   // position's bundle in the queue before it ends, which is two bytes more look-ahead.
   localparam int TAKE_AHEAD_DEEP = 8;
+  localparam bit TIGHT = TAKE_AHEAD == L - 2;
+
 
   localparam logic [1:0] MODE_NORMAL = 2'd0;
   localparam logic [1:0] MODE_EXTEND = 2'd1;
@@ -273,7 +279,7 @@ module compressor_match #(
     if (step_avail < 6'(step_lanes)) begin
       step_lanes = step_avail[3:0];
     end
-    if (!window_ready(window_written, step_pos)) begin
+    if (!window_ready(window_written, {step_pos[12:2], 2'b00})) begin
       step_lanes = 4'd0;
     end
   end
@@ -605,8 +611,8 @@ module compressor_match #(
     end
   end
 
-  // Lanes at or past the position take the probe's own bytes, which covers overlapping
-  // candidates and window words not yet written.
+  // Candidate bytes from the start of the position's word on are the probe's own bytes,
+  // which covers overlapping candidates and window words not yet written.
   for (genvar k = 0; k < L; k++) begin : g_lane
     logic [7:0] window_byte;
     logic [7:0] lane_byte;
@@ -616,6 +622,11 @@ module compressor_match #(
       for (int j = 0; j < k; j++) begin
         if (cmp_dist == 11'(k - j)) begin
           lane_byte = cmp_byte[j];
+        end
+      end
+      for (int j = 1; j <= 3; j++) begin
+        if (cmp_dist == 11'(k + j) && int'(cmp_pos[1:0]) >= j) begin
+          lane_byte = own_span[95 - 8 * (int'(cmp_pos[1:0]) - j) -: 8];
         end
       end
     end
@@ -1049,11 +1060,11 @@ module compressor_match #(
 
   // Taking words. A literal must be decided within ten cycles of its hash byte, so in
   // normal mode words are taken just ahead of the issue position (TAKE_AHEAD). An
-  // extension takes a word only 2 bytes past its confirmed length, so after a mismatch
-  // at most 3 positions wait behind it, and over varied data it follows the insertion.
-  // The exception is a distance-1 extension inside a run of one byte value, where a word
+  // extension takes a word when the insertion needs one, within a reach of its confirmed
+  // length, so over varied data it moves a byte a cycle with the insertion. The exception is a distance-1 extension inside a run of one byte value, where a word
   // of that same byte can hold no literal's hash byte.
   logic [12:0] issue_ahead;
+  logic [12:0] insert_ahead;
   logic [12:0] step_ahead;
   logic [12:0] confirmed_ahead;
   logic [12:0] run_gap;
@@ -1066,11 +1077,48 @@ module compressor_match #(
 
   assign last_word = frontier[10:2] == 9'd511;
   assign issue_ahead = frontier - issue_pos;
+  assign insert_ahead = frontier - insert_pos;
   assign step_ahead = frontier - step_pos;
   assign confirmed_ahead = frontier - confirmed;
   assign run_gap = confirmed - run_start;
   assign run_ahead = dec_mode == MODE_EXTEND && ext_dist == 11'd0 && !run_gap[12]
                      && run_gap != 13'd0;
+
+  // An extension step that ends at its first byte sends the match engine back to the
+  // confirmed length, and the literals from there must still be decided within ten cycles
+  // of their hash bytes. The further that step has come down the pipeline, the sooner the
+  // redirect, so the bytes taken may reach 2 bytes past the confirmed length, plus one for
+  // each stage the step has passed. The token start after the redirect can itself turn into
+  // an extension, which caps the reach at L - 2 as in normal mode.
+  localparam int REACH_READ = 3;
+  localparam int REACH_COMPARE = (L - 2 < 4) ? L - 2 : 4;
+  localparam int REACH_DECISION = (L - 2 < 5) ? L - 2 : 5;
+
+  logic step_read;
+  logic step_compared;
+  logic step_deciding;
+  logic extend_room;
+
+  assign step_read = read_valid && read_epoch == epoch && read_kind == KIND_EXTEND
+                     && read_pos == confirmed;
+  assign step_compared = cmp_valid_q && cmp_epoch == epoch && cmp_kind == KIND_EXTEND
+                         && cmp_pos == confirmed;
+  assign step_deciding = dec_valid && dec_epoch_in == epoch && dec_kind == KIND_EXTEND
+                         && dec_pos_in == confirmed;
+  assign extend_room = confirmed_ahead[12]
+                       || (last_word ? confirmed_ahead == 13'd0
+                                     : (confirmed_ahead <= 13'd2
+                                        || (step_read && confirmed_ahead <= 13'(REACH_READ))
+                                        || (step_compared && confirmed_ahead <= 13'(REACH_COMPARE))
+                                        || (step_deciding && confirmed_ahead <= 13'(REACH_DECISION))));
+
+  // After a redirect the issue stage waits for the bundle of its position, which the
+  // lookup sees two cycles after the insertion passes it. At depth 1 a word is then taken
+  // only while the insertion is within 4 bytes of the frontier, so the word's last literal
+  // still starts within seven cycles of the take.
+  logic insert_close;
+
+  assign insert_close = !depth_one || insert_ahead <= 13'd4 || insert_need;
 
   // The offered word's contents arrive late, so the run case is handed out on its own
   // (want_run) and the top level ANDs it with the word's run test last.
@@ -1078,13 +1126,15 @@ module compressor_match #(
     want_run = 1'b0;
     case (issue_mode)
       MODE_NORMAL: want_bytes = (issue_force && !issue_bytes_ok)
-                                || ((issue_ahead[12] || issue_ahead <= 13'(TAKE_AHEAD)
+                                || ((issue_ahead[12]
+                                     || (issue_ahead <= 13'(TAKE_AHEAD) && insert_close
+                                         && (window_idle || !TIGHT || issue_ahead < 13'(TAKE_AHEAD)))
                                      || (!depth_one && issue_ahead <= 13'(TAKE_AHEAD_DEEP))
                                      || !issue_bytes_ok)
                                     && (!last_word || !depth_one || confirmed_ahead <= 13'd2));
       MODE_EXTEND: begin
         want_bytes = insert_need && (step_ahead[12] || step_ahead < 13'd8)
-                     && (confirmed_ahead[12] || confirmed_ahead <= (last_word ? 13'd0 : 13'd2));
+                     && extend_room;
         want_run = insert_need && (step_ahead[12] || step_ahead < 13'd8) && run_ahead && !last_word;
       end
       default:     want_bytes = insert_need;
