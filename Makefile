@@ -109,26 +109,33 @@ check: place
 	$(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/6_dpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/6_dpl.odb $(OPENROAD) scripts/check_routing_layers.tcl
 
-# A macro moved into the keep-out, chains stitched 17% apart in length, a
+# $(call negative_case,DATABASE,ITEM,TEXT): the check must fail on the
+# broken copy, with ITEM's detail matching TEXT (an extended regular
+# expression) from its start
+define negative_case
+	@if $(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/negative/$(1).odb CHECK_PENDING=/dev/null \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/negative/$(1).log 2>&1; then \
+	  echo "check-negative: the check passed $(1)"; exit 1; \
+	fi
+	@grep -E '^FAIL +$(2) +$(3)' $(BUILD)/negative/$(1).log || \
+	  { echo "check-negative: $(2) does not fail on $(1) as the case intends"; \
+	    grep -E '^FAIL ' $(BUILD)/negative/$(1).log; exit 1; }
+endef
+
+# A macro moved into the keep-out, chains stitched 16% apart in length, a
 # spare cluster short of its multiplexer and a core grown to a 46% start
-# must each make the check fail on that item, whatever signoff/pending holds.
+# must each make the check fail on that item for the reason the case is
+# built for, whatever signoff/pending holds.
 check-negative: place
 	@mkdir -p $(BUILD)/negative
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_macro_in_keep_out.tcl
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_chains_unequal.tcl
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_spares_missing.tcl
 	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_sparse_start.tcl
-	@for case in 6_dpl:keep_out_macros 6_dpl_chains:scan_chains 6_dpl_spares:spare_clusters \
-	    6_dpl_sparse:utilization; do \
-	  db=$${case%%:*}; item=$${case##*:}; \
-	  if $(STAGE_ENV) CHECK_DB=$(BUILD_DIR)/negative/$$db.odb CHECK_PENDING=/dev/null \
-	      $(OPENROAD) scripts/check_floorplan.tcl \
-	      > $(BUILD)/negative/$$db.log 2>&1; then \
-	    echo "check-negative: the check passed $$db"; exit 1; \
-	  fi; \
-	  grep -E "^FAIL +$$item " $(BUILD)/negative/$$db.log || \
-	    { echo "check-negative: no $$item failure on $$db"; tail -20 $(BUILD)/negative/$$db.log; exit 1; }; \
-	done
+	$(call negative_case,6_dpl,keep_out_macros,1 macros or pads inside .*window)
+	$(call negative_case,6_dpl_chains,scan_chains,lengths( [1-9][0-9]*){8} lengths outside 2%$$)
+	$(call negative_case,6_dpl_spares,spare_clusters,.*cluster 0 has 0 mux)
+	$(call negative_case,6_dpl_sparse,utilization,start 4[0-7]\.[0-9]%.*area-bound)
 	@echo "check-negative: the check failed on every case as it must"
 
 # The scan scripts on broken copies of a small netlist, each of which must fail

@@ -325,10 +325,10 @@ place            the above, then port registers, repair and detailed placement (
 placed-timing    slow-corner func timing with placement parasitics (``reports/placed_timing.rpt``)
 picture          layout picture (``reports/kilim_placed.png``)
 check            the floorplan and scan targets on ``6_dpl.odb``
-check-negative   the check on four broken copies, which must fail: one with a window bank moved
-                 into the keep-out, one with chains stitched 17% apart in length, one with a
-                 spare cluster short of its multiplexer, one with die and core grown to a 46%
-                 start
+check-negative   the check on four broken copies, each of which must fail on its item with the
+                 text that names its fault: one with a window bank moved into the keep-out, one
+                 with chains stitched 16% apart in length, one with a spare cluster short of its
+                 multiplexer, one with die and core grown to a 46% start
 scan-negative    the scan scripts on broken copies of a small netlist (``tests/scan``)
 scan-check       scan-negative, then on a netlist written from ``6_dpl.odb``: the shift group
                  check, the tester's chain definition (``scan/chains.txt``) and the shift

@@ -1,18 +1,13 @@
 # Negative case for the floorplan check: eight chains stitched round the
 # scan cells in name order, with 20 cells of each of chains 1 to 7 moved onto
-# chain 0, which leaves chain 0 about 17% longer than the rest
+# chain 0, which leaves the longest and shortest chains about 16% apart
+#
+# The chains start at the output of each in_data hold multiplexer, as the
+# DFT stage stitches them. The check counts from there, so a chain tied to
+# the pad itself would read as empty.
 
 read_db $::env(BUILD_DIR)/6_dpl.odb
 set block [ord::get_db_block]
-
-proc pad_of {port} {
-  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  error "no pad on $port"
-}
 
 set chains [lrepeat 8 {}]
 set index 0
@@ -28,7 +23,11 @@ for {set k 1} {$k < 8} {incr k} {
 }
 
 for {set k 0} {$k < 8} {incr k} {
-  set net [[[pad_of "in_data\[$k\]"] findITerm p2c] getNet]
+  set hold_mux [$block findInst "g_in_data_hold\\\[$k\\\].u_hold.u_mux"]
+  if {$hold_mux eq "NULL"} {
+    error "no hold multiplexer on in_data\[$k\]"
+  }
+  set net [[$hold_mux findITerm X] getNet]
   foreach inst [lindex $chains $k] {
     [$inst findITerm SCD] connect $net
     set net [[$inst findITerm Q] getNet]
