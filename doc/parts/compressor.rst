@@ -107,13 +107,15 @@ A probe of candidate c reads the three window words that hold bytes c to c + 7: 
 on port a of its bank, the next word on port a of the other bank and the third word on port b
 of the first bank. A window byte is used only below the position, where every word was
 written in an earlier cycle, so port a reads in every cycle that can issue a probe and skips
-only the word that port b may write in the same cycle. Port b reads the third word only when
+only the word that port b may write in the same cycle. An extension step waits only for the
+window words before the word that holds its position. Port b reads the third word only when
 the probe needs it and the word was written in an earlier cycle, because a new word waits for
 port b (see Same-word cases).
 The probe's own bytes are fetched from the input buffer in the compare stage, two cycles after
 the issue, so bytes that arrived meanwhile still count. Lane k compares byte c + k with byte
-p + k, and a lane whose byte c + k lies at or past p (an overlapping candidate) takes the
-probe's own byte p + k - (p - c) instead of the window. Lanes at or past byte 2,048 and lanes
+p + k, and a lane whose byte c + k lies at or past the start of the word that holds p takes
+that byte from the input buffer instead of the window. This covers overlapping candidates and
+window words still in the write queue. Lanes at or past byte 2,048 and lanes
 whose byte has not arrived yet are masked, so two white tiles back to back never match into the
 next tile.
 
@@ -150,10 +152,14 @@ match engine state a word is taken when
 ================== ==================================================================================
 normal             the issue position is at most ``TAKE_AHEAD`` bytes behind the last byte taken,
                    or the issue stage lacks bytes (``TAKE_AHEAD`` is 4, and L - 2 for
-                   ``COMPARE_LANES`` L below 6). Above depth 1 the limit is
-                   ``TAKE_AHEAD_DEEP`` (8 bytes)
+                   ``COMPARE_LANES`` L below 6). At depth 1 the insertion must also be at most
+                   4 bytes behind, or need bytes, and at 6 lanes a word is taken ``TAKE_AHEAD``
+                   bytes ahead only with the window write queue empty. Above depth 1 the limit
+                   is ``TAKE_AHEAD_DEEP`` (8 bytes)
 extension          the front stage needs bytes, the step frontier is less than 8 bytes behind, and
-                   the confirmed length is at most 2 bytes behind the last byte taken
+                   the confirmed length is at most 2 bytes behind the last byte taken, or 3, 4 or
+                   5 (at most L - 2) while the step at the confirmed length is in the read,
+                   compare or decision stage
 extension in a run a distance-1 extension inside a run of one byte value takes words of that byte
                    freely, since no literal can complete its hash in them
 waiting            the front stage needs bytes (3 bytes, or 6 inside a run of equal hashes)
@@ -163,12 +169,29 @@ next tile          the first word of a tile waits until the decision has passed 
                    the tile before, because it overwrites window word 0
 ================== ==================================================================================
 
-The rule for the normal state comes from the worst case in which a probe issued in the cycle of
-a take turns into an extension: its first step is decided eight cycles later, and the positions
-behind the copy must still make the bound. Above depth 1 no bound applies, and the words are
-taken early enough for the next position's bundle to reach the queue before the walk ends. The rule for extensions keeps at most three
-undecided positions behind the end of a copy, so an extension over varied data advances at about
-one byte a cycle, in step with the insertion.
+Every literal whose hash byte is in a word must be decided within ten cycles of that word's
+take, so the packer can close its word in time. A position is decided three cycles after its
+probe, and the issue stage starts one position a cycle, so the last literal of the word must be
+issued within seven cycles. Three delays that the issue stage cannot see at the take set the
+rules.
+
+- A probe issued in the cycle before a take can turn into an extension. Its first step is issued
+  in the cycle after the decision and decided three cycles later, and the literal behind a
+  copy of L bytes is decided 11 cycles after the probe. The word taken may therefore hold no
+  hash byte behind that copy, which limits ``TAKE_AHEAD`` to L - 2. The first step needs the
+  window words before its own word, and at 6 lanes these are all written when the take finds
+  the write queue empty.
+- After a redirect the issue stage waits for the bundle of its position, which the lookup
+  sees two cycles after the front stage passes it. With the insertion at most 4 bytes behind
+  the frontier, the last literal of the word is still issued in time.
+- An extension step that differs at its first byte sends the issue stage back to the confirmed
+  length. Each pipeline stage that step has passed brings the redirect a cycle closer, so the
+  reach grows by a byte a stage. The position after the redirect can itself start a full-lane
+  copy, which caps the reach at L - 2 as in the normal state.
+
+Over varied data an extension then takes a word every four cycles, a byte a cycle in step with
+the insertion (see Measured cycles). Above depth 1 no bound applies, and the words are taken
+early enough for the next position's bundle to reach the queue before the walk ends.
 
 Tile boundary
 -------------
@@ -318,29 +341,37 @@ The unit test (``tests/unit/run_compressor.sh``) sends tiles back to back with `
 tiles. It also reports the longest time from a literal's hash byte to its word on the output
 (``LATENCY``), which is 12 cycles with 6 and 8 lanes, at the bound, and the longest time from
 a tile's last rotated word to its last output word, 11 or 12 cycles depending on the seed.
+The figures below are from the unit test on the current RTL (seed 1).
 
-============================ ============ ============ ============
-workload                     lanes 8      lanes 6      lanes 4
-============================ ============ ============ ============
-noise, depth 1               2,058        2,056        3,076
-white, depth 1               566          566          572
-noise, depth 8               6,321        6,319        6,261
-white, depth 8               572          572          580
-============================ ============ ============ ============
+============================== ============ ============ ============
+workload                       lanes 8      lanes 6      lanes 4
+============================== ============ ============ ============
+noise, depth 1                 2,058        2,056        3,076
+white, depth 1                 566          566          572
+noise, depth 8                 6,353        6,346        6,261
+white, depth 8                 572          572          580
+periodic, depth 1 (4 tiles)    2,049.2      2,052.0      2,587.5
+============================== ============ ============ ============
+
+A periodic tile repeats a pattern of 4 to 40 bytes for stretches of 300 to 700 bytes, so most of
+it goes out as copies over varied data with about 18 redirects a tile. Its figure must not
+exceed the noise tile's by more than a cycle a redirect, and it comes out a few cycles below.
+The unit test also sends the two tiles that once left a literal at age 13: a 257-byte copy that
+ends on a word boundary before literals, and a 6-byte full-lane copy taken one cycle after its
+probe.
 
 A noise tile at depth 8 costs what its chain walks cost. The testbench counts the link reads of
 every tile in its reference coder, one for each candidate that counts and at most depth - 1 a
 token start, and checks each noise tile at depth 8 in steady state against the depth-1 figure
 plus its link reads, within 6 cycles. A noise tile at depth 1 itself varies by about 3 cycles
-between tiles. With 6 and 8 lanes the tiles come out 5 cycles below to 1 cycle above
-(for example 6,272 cycles for 4,215 reads at 6 lanes). With 4 lanes the check fails, because
-the depth-1 figure includes the late taking of words that the latency bound needs there,
-which depth 8 does not.
+between tiles. With 6 and 8 lanes the tiles come out 5 cycles below to 1 cycle above (for
+example 6,283 cycles for 4,226 reads at 6 lanes). With 4 lanes the check
+fails, because the depth-1 figure includes the late taking of words that the latency bound
+needs there, which depth 8 does not.
 
 With fewer than 6 lanes the normal state takes words later, to keep the latency bound, and a
-noise tile then costs more than the target of 2,100 cycles. With 4 lanes one of the unit test's
-seeds also delivers a tile's last literal 13 cycles after its byte. ``COMPARE_LANES`` is
-therefore 6 to 8.
+noise tile then costs more than the target of 2,100 cycles. With 4 lanes the unit test also
+delivers literals up to 16 cycles after their hash bytes. ``COMPARE_LANES`` is therefore 6 to 8.
 
 The testbench also counts flush tokens per tile and fails on a needless one. A flush counts as
 needless when the token after it, put in its place, would have closed the word that holds

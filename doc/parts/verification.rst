@@ -300,5 +300,16 @@ The RTL is frozen at commit ``d3b271a``, the last change that the first full pas
 layout called for (the test-mode hold branches on the input link's pins). From there on an RTL
 change needs a reason from a sign-off report, a review row or a failing test, and the commit
 that makes it names that reason. The bench, coverage and mutants items stay in ``make test``
-for every landing. One such change followed: the output link's ``out_ready`` path (design
-review DR-18, commit 08c699d), from the sign-off run's setup report of r08.
+for every landing. These changes followed.
+
+============================================ ======== ==============================================
+change                                       commit   reason
+============================================ ======== ==============================================
+output link's ``out_ready`` path             08c699d  design review DR-18, from the setup report of r08
+window bank 0 row 0 near a tile's end        f811fbc  design review DR-19, from a failing bench case
+compressor's rule for taking rotated words   0d5c3b3  a literal left 13 cycles after its hash byte,
+                                                      against the 12-cycle bound, and copies over
+                                                      varied data ran at 0.8 bytes a cycle (the runs
+                                                      ``drain,latency`` and ``copies,white`` and the
+                                                      compressor unit test fail before the change)
+============================================ ======== ==============================================

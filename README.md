@@ -76,9 +76,9 @@ corner in a session of its own. r20b is a second build of the same commit, throu
 
 ## RTL freeze
 
-The RTL is frozen at commit d3b271a (see the specification, RTL freeze). Two changes followed,
-each with its reason: the output link's `out_ready` path (design review DR-18, from r08's setup
-report) and window bank 0's read near a tile's end (DR-19, from a failing bench case).
+The RTL is frozen at commit d3b271a. Three changes followed, each with its reason, and the
+verification document lists them (Verification, RTL freeze): the output link's `out_ready` path,
+window bank 0's read near a tile's end, and the compressor's rule for taking rotated words.
 
 ## What is closed and what is open
 
