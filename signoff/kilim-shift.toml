@@ -3,6 +3,10 @@
 
 include = "signoff/kilim.toml"
 
+# The window is the stretch after the longest chain has filled, which the
+# shift run prints under the same names as the functional workload's.
 [power]
 mode = "shift"
 workload = "test=shift"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

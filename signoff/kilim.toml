@@ -189,8 +189,16 @@ registers = ["u_decoder.u_issue.chunk_kind"]
 reason = "Yosys recodes the chunk kind one-hot and drops the literal state's bit, so the netlist's bits 1 and 2 are the window and history states, and bit 1 keeps the RTL's name with another meaning"
 
 # Power comes from the bench's run named workload, in the first mode (func),
-# which is signoff's default. signoff/kilim-shift.toml includes this file and
-# sets the shift workload instead, so [power] stays unset here.
+# which is signoff's default. Only the window that the run prints counts: whole
+# noise tiles in which the decoder, rotator and compressor all stream, without
+# the head-table clear and the pipeline's fill and drain. Sign-off reads the two
+# figures from a first run of the workload on the final netlist, so the window
+# follows that netlist's own timeline. The shift run prints its window under the
+# same names, so signoff/kilim-shift.toml keeps these keys and sets its workload
+# and mode.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # Lockup latches where a scan chain leaves the in_clk or ring_clk tree
 [[allow]]

@@ -1028,7 +1028,30 @@ module kilim_tb;
     // the decoder and compressor settle into step by the third tile
     print_intervals(0, 7);
     $display("FIGURE noise_tile_cycles %0.1f", mean_interval(2, 7));
+    print_power_window();
   endtask
+
+  // All three engines stream while the compressor codes one tile and the decoder the next,
+  // from the first word of tile 0 out to the decoding of the last tile. The power window holds
+  // the whole tiles in between after tile 2, since the first two intervals are longer.
+  function automatic void print_power_window();
+    realtime stream_start;
+    realtime stream_end;
+    longint out_cycles;
+    int last;
+    last = 2;
+    out_cycles = records[0].out_last_cycle - records[0].out_word_cycles[0];
+    stream_start = records[0].out_last_time - out_cycles * core_period;
+    stream_end = records[records.size() - 1].decoded_time;
+    while (last + 1 < records.size() && records[last + 1].out_last_time <= stream_end) last++;
+    $display("  streaming: all three engines busy from %0.1f ns (tile 0 out) to %0.1f ns (tile %0d decoded)",
+             stream_start, stream_end, records.size() - 1);
+    $display("  power window: tiles 3 to %0d out, %0.1f to %0.1f ns", last, records[2].out_last_time,
+             records[last].out_last_time);
+    if (last < 5) fail($sformatf("the power window holds %0d whole tiles, not at least 3", last - 2));
+    $display("FIGURE power_from_ns %0.1f", records[2].out_last_time);
+    $display("FIGURE power_to_ns %0.1f", records[last].out_last_time);
+  endfunction
 
   task automatic test_white();
     real noise;
@@ -1606,8 +1629,18 @@ module kilim_tb;
     end
   endtask
 
+  // Shift workload. Each group first shifts SHIFT_FILL times, more than any chain holds (the
+  // longest has 879 flops), and then SHIFT_WINDOW times with every chain full of the alternating
+  // pattern. The power window covers the second stretch, and the chain-end check fails if a
+  // chain outgrows the fill.
+  localparam int SHIFT_FILL = 900;
+  localparam int SHIFT_WINDOW = 1800;
+
   task automatic test_shift();
-    watchdog_ns = 200_000;
+    bit [7:0] scan_out[$];
+    realtime window_start;
+    realtime window_end;
+    watchdog_ns = 300_000;
     rst_n = 1;
     test_mode = 1;
     scan_en = 0;
@@ -1628,14 +1661,57 @@ module kilim_tb;
     wait_cycles(4);
     @(negedge core_clk);
     scan_en = 1;
-    for (int i = 0; i < 4000; i++) begin
+    for (int i = 0; i < 4 * (SHIFT_FILL + SHIFT_WINDOW); i++) begin
       @(posedge core_clk);
+      if (i == 4 * SHIFT_FILL) window_start = $realtime - core_period / 2.0;
       #2.0;
+      scan_out.push_back(out_data[7:0]);
       in_data = {8'h00, ((i / 4) % 2 == 0) ? 8'h55 : 8'haa};
     end
+    @(negedge core_clk);
+    window_end = $realtime;
+    @(posedge core_clk);
+    #2.0;
     scan_en = 0;
     wait_cycles(4);
+
+    check_chain_ends(scan_out);
+    $display("  shift: power window %0.1f to %0.1f ns, %0d shifts of each group", window_start, window_end,
+             SHIFT_WINDOW);
+    $display("FIGURE power_from_ns %0.1f", window_start);
+    $display("FIGURE power_to_ns %0.1f", window_end);
   endtask
+
+  // Through the window every scan output toggles at each shift of its chain's group and at no
+  // other edge, the groups in the order 0 to 3. Without chains the scan outputs stay at 0.
+  function automatic void check_chain_ends(bit [7:0] scan_out[$]);
+    int changes [4];
+    int phase [8];
+    int quiet;
+    for (int k = 0; k < 8; k++) begin
+      foreach (changes[r]) changes[r] = 0;
+      for (int i = 4 * SHIFT_FILL; i < scan_out.size(); i++)
+        if (scan_out[i][k] != scan_out[i - 1][k]) changes[i % 4]++;
+      phase[k] = -1;
+      foreach (changes[r]) if (changes[r] > 0) phase[k] = r;
+      note_chains($sformatf("out_data[%0d]", k), phase[k] >= 0);
+      if (phase[k] < 0) continue;
+      if (changes[phase[k]] != SHIFT_WINDOW || changes.sum() != SHIFT_WINDOW) begin
+        fail($sformatf("shift: out_data[%0d] toggled %0d times in the window, at %0d of its group's %0d shifts",
+                       k, changes.sum(), changes[phase[k]], SHIFT_WINDOW));
+        continue;
+      end
+      if (phase[k] != (phase[0] + k / 2) % 4)
+        fail($sformatf("shift: out_data[%0d] moves on edges %0d mod 4, out_data[0] on %0d mod 4", k, phase[k],
+                       phase[0]));
+
+      quiet = 0;
+      for (int i = phase[k] + 4; i < scan_out.size(); i += 4)
+        if (scan_out[i][k] == scan_out[i - 4][k]) quiet = i / 4 + 1;
+      $display("  shift: out_data[%0d] toggles at every shift of its group after shift %0d", k, quiet);
+    end
+    if (shift_chains == 0) $display("  shift: the scan outputs stay at 0, as on a netlist without chains");
+  endfunction
 
   task automatic test_status();
     watchdog_ns = 500_000;

@@ -117,7 +117,9 @@ run          drives                                    checks                   
 ============ ========================================= =========================================== ============
 workload     8 noise tiles at depth 1 and rotation 0,  every tile; prints ``FIGURE                 DR-3
              input always offered, ``out_ready`` 1     noise_tile_cycles``, the mean cycles
-                                                       between last words in steady state
+                                                       between last words in steady state, and
+                                                       the power window, at least three whole
+                                                       tiles while all three engines stream
 white        4 noise tiles, then white tiles of 0x00   prints ``FIGURE white_tile_cycles``; white  DR-2, DR-5
              and 0xFF back to back                     at most a third of 2,100 and of the noise
                                                        tiles measured in the run; 2,048 bytes each
@@ -171,9 +173,12 @@ resets       random start, all domains at 30 ns, a     pins in reset, the first 
              edge swept over 4 cycles of an
              ``in_clk`` to core transfer and of a
              setting transfer
-shift        ``test_mode`` 1, ``scan_en`` 1, 50 MHz    no output unknown; the run is the shift     DR-6
-             test clock, 0x55 and 0xAA alternating     workload for power
-             every 4 cycles on ``in_data[7:0]``
+shift        ``test_mode`` 1, ``scan_en`` 1, 50 MHz    no output unknown; on a netlist with        DR-6
+             test clock, 0x55 and 0xAA alternating     chains, each ``out_data[k]`` toggles at
+             every 4 cycles on ``in_data[7:0]``, 900   every shift of its group through the
+             shifts a group and then 1,800 more        window, the groups in order; prints the
+                                                       power window (the 1,800 shifts); the
+                                                       shift workload for power
 capture      func reset, then capture: 50 MHz test     ``in_ready`` rises two test-clock edges     DR-6
              clock, ``in_clk`` at 13.3 ns and          earlier than ``in_clk`` edges in func, and
              ``ring_clk`` at 0, inputs and ring on     at the fourth of the capture count or
@@ -215,6 +220,8 @@ noise_tile_cycles  workload  mean cycles between the last words of successive no
                              depth 1, tiles 3 to 7 (counted from 0)
 white_tile_cycles  white     the same for white tiles 6 to 9
 depth8_tile_cycles depth8    the same for the last three noise tiles at depth 8
+power_from_ns      workload, start and end of the power window, in ns of the run, which sign-off
+power_to_ns        shift     reads as ``power.from_ns`` and ``power.to_ns``
 ================== ========= ==============================================================
 
 The decoder and the compressor settle into step by the third tile of a stream, since the
@@ -236,8 +243,11 @@ What the bench does not check
 - Unknown values. Verilator simulates two states, so the checks for unknown outputs only act
   in a four-state simulator. Start states are covered by the gate-level runs from random and
   all-ones starts.
-- Scan. The RTL has no chains, so the shift run only keeps the pins known; chains are checked by
-  the scan shift simulation on the final netlist. In the capture run the shift cadence is seen
+- Scan. The RTL has no chains, so there the shift run only keeps the pins known. On a netlist
+  with chains it checks that each scan output toggles at every shift of its group through the
+  window, which shows that the pattern fills every chain but not the order of its cells. A
+  netlist whose scan outputs all stay at 0 passes as one without chains. The chains are checked
+  cell by cell by the scan shift simulation on the final netlist. In the capture run the shift cadence is seen
   only on the ring (group 3) and on ``in_ready`` after a reset (group 0).
 - The in_clk domain's reset path in test mode. ``in_ready`` rises at the same edge whether or not
   that domain's reset passes its synchronizer, so only the two extra edges in func are seen.
