@@ -87,9 +87,31 @@ The core runs at 1.2 V and the I/O ring at 3.3 V. There are four core VDD and fo
 one pair on each edge, and three IOVDD and three IOVSS pads on the south edge. The interface
 document gives their places (Pinout).
 
-Sign-off simulates two workloads on the final netlist at the typical corner: the functional one
-streams random-noise tiles through all three engines, and the shift one shifts an alternating
-pattern through every chain at the 50 MHz test clock.
+Sign-off simulates two workloads on the final netlist at the typical corner. It counts the
+activity only inside a window that the bench run prints (``FIGURE power_from_ns`` and
+``power_to_ns``), so that power and IR drop are those of the workload and not of the run
+around it.
+
+The functional workload is the bench run ``workload``, eight random-noise tiles at depth 1. The
+decoder, the rotator and the compressor all stream while the compressor codes one tile and the
+decoder the next, from the first word of tile 0 out until the decoder has taken tile 7. The
+window runs from the last output word of tile 2 to that of the last tile to leave within that
+stretch (tile 5 in the bench's RTL run), so it holds whole tiles in steady state. The reset, the
+head-table clear and the pipeline's fill and drain stay outside it.
+
+The shift workload is the bench run ``shift``, in which 0x55 and 0xAA alternate on
+``in_data[7:0]`` at the 50 MHz test clock, so every chain takes an alternating pattern. Each
+group first shifts 900 times, more than the longest chain holds, and the window covers the next
+1,800 shifts of each group (7,200 test-clock cycles). Every chain then carries the pattern for
+over twice its length, and every scan flop toggles at each shift of its group. On a netlist with
+chains the run checks that each scan output toggles at every shift of its group throughout the
+window.
+
+The figures below were measured before the windows were set, as averages over the whole of each
+run. The functional figure includes the reset, the head-table clear and the pipeline's fill and
+drain. The shift run then had 1,000 shifts a group, and the pattern reached the end of an
+879-flop chain only after 879 of them, so that chain was full for the last 121 alone. The next
+sign-off measures both workloads over their windows.
 
 =================== ================ ================ ====================================
 figure (r17)        func workload    shift workload   notes
@@ -106,7 +128,7 @@ at the simulated power. Sign-off feeds each rail at its four bond pads on TopMet
 pads' own current out, so the board's supply network and the package are not counted. The worst
 nodes lie in the core's middle (VDD at (1280.1, 752.7) um and VSS at (1264.1, 1156.3) um, both
 on Metal1, in the functional workload). ``scripts/ir_report.py``
-prints these figures and draws a drop map of each workload from the sign-off output (``make
+prints these figures with the window that sign-off counted and draws a drop map of each workload from the sign-off output (``make
 signoff`` writes them to ``build/signoff/ir_report``; r17's are in ``runs/pictures``).
 
 Test

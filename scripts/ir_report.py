@@ -233,7 +233,8 @@ def workload_report(folder, limit, out):
         rails.append({"name": rail, "places": places, "drops": drops, "worst_place": places[worst], "sources": sources,
                       "limit_mv": limit_mv, "drop_pct": drop_pct})
 
-    for note in ir.get("notes", []):
+    # The power check's notes give the window of the run that the activity counts.
+    for note in power.get("notes", []) + ir.get("notes", []):
         print(f"  sign-off note: {note}")
     picture = out / f"ir_{workload}.png"
     scale_mv = max(0.5, numpy.ceil(max(rail["drops"].max() for rail in rails) * 2000) / 2)

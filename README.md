@@ -65,9 +65,9 @@ corner in a session of its own. r20b is a second build of the same commit, throu
 | router and antenna violations | none | 0 and 0 | r20 |
 | DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r20 |
 | LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r20 |
-| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.49%, VSS 0.45% | r20 |
-| IR drop, shift workload | as above | VDD 0.10%, VSS 0.09% | r20 |
-| power | reported | func workload 139.3 mW (57.5 mW of it in the pads), shift workload 28.4 mW | r20 |
+| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.49%, VSS 0.45%, at the power of the whole bench run | r20 |
+| IR drop, shift workload | as above | VDD 0.10%, VSS 0.09%, at the power of the whole bench run, mostly while the chains filled | r20 |
+| power | reported | averaged over the whole bench runs: func workload 139.3 mW (57.5 mW of it in the pads), shift workload 28.4 mW | r20 |
 | repeatable build | two builds of one commit equal | every stage database, the final DEF and netlist and the GDS equal (19 of 19 files) | r20, r20b |
 | setup guard band | at least +0.10 ns at the slow corner, every mode | +0.130 ns (func, `in_ready`) | r20 |
 | hold guard band | at least +0.03 ns at the fast corner, every mode | +0.051 ns | r20 |
@@ -112,6 +112,12 @@ Open, each with its figure and cause:
   counts that pile in the plan and merges clusters, and reached 140.8 um with 68 clusters
   (1.78% of the cell area) on the final layout of a flow run (r21, four threads). It has not
   been signed off.
+- Power and IR drop: r20 averaged each workload over its whole bench run. The functional run
+  includes the reset, the head-table clear and the pipeline's fill and drain, and in the shift
+  run the longest chain was full for only the last 121 of 1,000 shifts a group. The head's
+  configuration counts only each workload's window: whole noise tiles in which the decoder,
+  rotator and compressor all stream, and 1,800 shifts a group after every chain has filled
+  (integration notes, Power and supply). No sign-off has run with the windows yet.
 - Four mutants survive in the whole draw and four in the control draw, with the reasons in the
   verification document (Mutant survivors). The ECO's setup repair in a later round can stop
   with a segmentation fault in the global router (seen in r11, handled by keeping the round
