@@ -262,9 +262,10 @@ script                     testbench                 checks
                                                      core events running (10 ns core clock, 100 ns ring clock),
                                                      settings in force 60 ns after the latch and never before
                                                      it, readback against a model of the flags and snapshot,
-                                                     latch on the next edge ignored, latches on the third and
-                                                     fourth edges taken, a whole access ignored while the core
-                                                     clock is stopped, reset in mid-access
+                                                     latches on the next edge and the one after ignored,
+                                                     latches on the third and fourth edges taken, a whole
+                                                     access ignored while the core clock is stopped, reset in
+                                                     mid-access
 ``run_test_clock_ctrl.sh`` ``test_clock_ctrl_tb.sv`` one group per edge in shift in the order 0 to 3, starting
                                                      with group 0 after reset, all four groups on every edge in
                                                      capture and func, no gated edge away from a ``core_clk``

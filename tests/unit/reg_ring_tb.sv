@@ -253,6 +253,20 @@ module reg_ring_tb;
     end
     checked_access(16'h001c, 50);
 
+    // A latch two ring edges after an accepted one is ignored too, so the
+    // shift register keeps the one bit that the edge between shifted in.
+    transfers_before = transfers;
+    access(16'h000e, 50, 1'b0, status);
+    ring_cycle(1'b0, 1'b1);
+    ring_cycle(1'b0, 1'b0);
+    #1000;
+    if ({cfg_depth, cfg_rotation} !== 5'h0e || transfers != transfers_before + 1) begin
+      fail($sformatf("latch two edges after an accepted one was not ignored (%0d transfers)",
+                     transfers - transfers_before));
+    end
+    expected_read = expected_read >> 1;
+    checked_access(16'h0015, 50);
+
     // A latch three or four ring edges after an accepted one is taken, with
     // whatever the shift register holds then.
     for (int gap = 3; gap <= 4; gap++) begin
