@@ -31,25 +31,31 @@ extract fast 8_2_route.odb
 repair 8_2_route
 
 previous=""
+previous_kinds=""
 for round in $(seq 1 $eco_rounds); do
   misses=0
+  kinds=""
   for corner in slow typ fast; do
     extract $corner 9_eco.odb
     ECO_STEP=check ECO_CORNER=$corner "${openroad[@]}" flow/eco.tcl
-    misses=$((misses + $(cat "$BUILD_DIR/9_eco_misses_$corner.txt")))
+    read -r count pins clocks slack < "$BUILD_DIR/9_eco_misses_$corner.txt"
+    misses=$((misses + count))
+    kinds="$kinds $corner:$pins/$clocks/$slack"
   done
-  echo "ECO round $round: $misses misses on the extracted reroute"
+  echo "ECO round $round: $misses misses on the extracted reroute (pins/clock pins/slack:$kinds)"
   if [ "$misses" = 0 ] || [ "$round" = "$eco_rounds" ]; then
     break
   fi
 
-  # A round that left as many misses as the one before stops the ECO, since
-  # the misses that remain are ones that repair does not reach.
-  if [ -n "$previous" ] && [ "$misses" -ge "$previous" ]; then
+  # A round that left as many misses of the same kinds as the one before
+  # stops the ECO, since those are misses that repair does not reach. A
+  # round that traded one kind for another goes on.
+  if [ -n "$previous" ] && [ "$misses" -ge "$previous" ] && [ "$kinds" = "$previous_kinds" ]; then
     echo "ECO round $round left as many misses as round $((round - 1)); the ECO stops here"
     break
   fi
   previous=$misses
+  previous_kinds=$kinds
   cp "$BUILD_DIR/9_eco.odb" "$BUILD_DIR/9_eco_kept.odb"
   if ! repair 9_eco; then
     echo "ECO round $((round + 1)) stopped; the database of round $round stands"

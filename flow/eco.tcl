@@ -160,7 +160,7 @@ if {$step eq "check"} {
       [format "worst %s slack %.3f ns" [dict get {max setup min hold} $check] \
         [sta::time_sta_ui [sta::worst_slack_cmd $check]]]}]]
   set file [open $build/9_eco_misses_$corners.txt w]
-  puts $file [expr {$misses + $clock_misses + $slack_misses}]
+  puts $file "[expr {$misses + $clock_misses + $slack_misses}] $misses $clock_misses $slack_misses"
   close $file
   close $report
   exit
