@@ -307,7 +307,8 @@ corner is checked for pins over 90% of their slew or capacitance limit and for f
 (the pads' board-facing pins and antenna diodes aside, as sign-off counts them), at the typical corner for clock pins over 150 ps, at the slow
 corner for setup against +0.10 ns and at the fast corner for hold against +0.03 ns. A round
 follows while any miss is left, up to four, and stops early when a round leaves as many misses
-as the one before. The r08 ECO judged its buffers on the wires as they were before, which is why 23
+of the same kinds (pins, clock pins, slack) as the one before. A round that trades one kind for
+another goes on, since the next round can reach the new miss. The r08 ECO judged its buffers on the wires as they were before, which is why 23
 memory-pin slews stayed.
 
 Setup repair in a later round can stop with a segmentation fault in the global router's
