@@ -271,6 +271,10 @@ farthest, ``7_2_repair``   163.5 um                  140.8 um
 hold cells after repair    94 (0.17%)                107 (0.19%)
 ========================== ========================= =========================
 
+In r22, the release run of this plan on the new compressor netlist, the stage placed 68
+clusters, the farthest logic cell lay 136.9 um from one after the stage and 140.8 um on the
+final layout, and the clusters took 1.78% of the final cell area (908,468 um2).
+
 The same stages at four threads gave r19's reports and cell positions with the old plan.
 The 65 um pile radius is the extent measured in r19, so a change to the port register
 placement or the lag cells must revisit it, and the share leaves room for one more cluster

@@ -8,71 +8,74 @@ the compressor codes the rotated tile again for the output link. A daisy-chained
 sets rotation and chain depth and reads status. The chip has nine SRAMs, 64 pads and four
 staggered scan shift groups.
 
-<img src="runs/pictures/r20_final.png" alt="Routed and filled layout of run r20, release 1.4" width="420">
+<img src="runs/pictures/r22_final.png" alt="Routed and filled layout of run r22, release 1.5" width="420">
 
-**Release 1.4 is commit 618d0d5, signed off for the level `kilim` and its shift-workload
-variant `kilim-shift`.** `make signoff` ran once from a clean clone of it (run r20, 4 h 24 min at
-8 threads, with a second build beside it) and gave `SIGNOFF PASS kilim: 29 passed` and
-`SIGNOFF PASS kilim-shift: 29 passed` (not applicable for both: frozen, rebuilt, levels,
-faults, record), with `signoff/pending` empty. Nine own checks passed and one failed, on a
-project target that sign-off does not judge: `floorplan`, at the spare reach (see What is
-open). A second build of the same commit in another folder (r20b) gave the same database at
-every stage and the same GDS byte for byte. Release 1.4 adds a driver for the `in_ready` pad,
-which brings func setup at the slow corner from +0.075 to +0.130 ns, and the ECO that keeps
-every core pin within 90% of its limits, so the guard band is met in full. The head of `main`
-has a new spare plan after the release (84b795e), which reaches every logic cell within
-140.8 um on a flow run to the GDS (r21) and is not signed off.
+**Release 1.5 is commit 59429f1, signed off for the level `kilim` and its shift-workload
+variant `kilim-shift`.** One `make signoff THREADS=8` (run r22) gave `SIGNOFF PASS kilim: 29
+passed` and `SIGNOFF PASS kilim-shift: 29 passed` (not applicable for both: frozen, rebuilt,
+levels, faults, record), with `signoff/pending` empty for the run. Its flow stages up to
+detailed routing were built by `make finish` from 17bdaff, whose flow inputs are the same, and
+were reused by content. Nine own checks passed and one failed: `margins`, on the setup guard
+band, +0.093 ns against +0.10 ns at the output link's `out_ready` path (see What is open). That
+miss now stands in `signoff/pending`. A second build in another folder (r22b) gave the same
+database at every stage and the same GDS byte for byte. Release 1.5 carries the compressor's
+new take rule (RTL freeze below), the spare plan that reaches every logic cell within 140.8 um,
+and power and IR drop counted over each workload's window.
 
-Release 1.3 (58951f0, run r17) was signed off with the setup guard band missed at `in_ready`
-(+0.075 ns) and eight core pins between 90% and 99% of their limits. Release 1.2 (9826847, run r15) passed once and did not pass when it was rebuilt: `make signoff`
-on a clean clone of its design (run r16) gave SIGNOFF FAIL for both levels, with func setup at
--0.003 ns and one pin at 301.3 fF against 300 fF, because the flow did not repeat and the
-release had almost no margin at sign-off. Release 1.1 (d07e9b0, r14) differed from 1.2 only in
-the Makefile's sign-off target, and release 1.0 (446582b, r13) had failed on Metal2 density in
-one window. The README's figures are r20's.
+Release 1.4 (618d0d5, run r20) was signed off with the guard band met, the spare reach missed
+(163.5 um) and a compressor that could leave a literal 13 cycles after its hash byte. Release
+1.3 (58951f0, run r17) was signed off with the setup guard band missed at `in_ready` (+0.075
+ns) and eight core pins between 90% and 99% of their limits. Release 1.2 (9826847, run r15)
+passed once and did not pass when it was rebuilt (run r16), because the flow did not repeat and
+the release had almost no margin at sign-off. Release 1.1 (d07e9b0, r14) differed from 1.2
+only in the Makefile's sign-off target, and release 1.0 (446582b, r13) had failed on Metal2
+density in one window. The README's figures are r22's.
 
 ## Targets and results
 
 Every figure names the run that made it (records in `runs/runs.rst`, main sign-off figures in
-`runs/signoff.csv`). r20 is one `make signoff` from a clean clone of commit 618d0d5: the flow
-from synthesis to the filled GDS and the hand-off views, then `signoff` in full on `kilim` and on
-`kilim-shift` (the shift workload for power and IR drop), the IR reports and the own checks.
-Timing figures come from `signoff`, which extracts the routed layout and times each mode and
-corner in a session of its own. r20b is a second build of the same commit, through the GDS.
+`runs/signoff.csv`). r22 is one `make signoff` of commit 59429f1: the flow to the filled GDS and
+the hand-off views, then `signoff` in full on `kilim` and on `kilim-shift` (the shift workload
+for power and IR drop), the IR reports and the own checks. Timing figures come from `signoff`,
+which extracts the routed layout and times each mode and corner in a session of its own. r22b
+is a second build of the same flow inputs, through the GDS. Cycle counts come from the bench
+runs inside sign-off.
 
 | target | specification | result | run |
 |---|---|---|---|
-| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r20 |
-| white tile | at most a third of the noise tile | 566 cycles (bench `white`) | r20 |
-| testbench | every run passes | bench 17 of 17 items; coverage 98.8% of lines, 98.4% of branches | r20 |
-| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r20 |
-| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r20 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r20 |
-| instances | about 31,000 (ceiling 62,000) | 47,432 synthesized, 34,574 logic cells; 51,894 placed | r20 |
-| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r20 |
-| starting utilization | 50% | 50.0% (cells and memories) | r20 |
-| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.130 ns slow, +1.889 typical, +2.685 fast; TNS 0 | r20 |
-| shift and capture setup | 20 ns test clock | +2.059 ns slow, +5.726 typical, +7.621 fast; TNS 0 | r20 |
-| hold, every mode | met at every corner | func +0.155 / +0.093 / +0.051 ns (slow, typical, fast); shift +0.200 / +0.127 / +0.053; capture +0.155 / +0.093 / +0.051 | r20 |
-| insertion delay | at most 3.5 ns from the pad, slow | 3.176 ns at most (late-derated, own check), mean 2.655 ns | r20, own check |
-| clock-pin slew | at most 150 ps at the typical corner | 92.5 ps | r20 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (electrical 28 of 28; the pads facing the board held to their tables) | r20 |
-| hold buffers | under 8% of cell area | 0.34% (190 cells) | r20, own check |
-| shift groups | no edge over 30% of flops | 25.0% (1,759 of 7,027 flops on the busiest edge, spare flops included) | r20, own check |
-| scan chains | eight, lengths within 2% | 879 and 7 x 878 flops, 0.11% apart | r20, own check |
-| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r20, own check |
-| global route overflow | none | 0 | r20 |
-| router and antenna violations | none | 0 and 0 | r20 |
-| DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r20 |
-| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r20 |
-| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.49%, VSS 0.45%, at the power of the whole bench run | r20 |
-| IR drop, shift workload | as above | VDD 0.10%, VSS 0.09%, at the power of the whole bench run, mostly while the chains filled | r20 |
-| power | reported | averaged over the whole bench runs: func workload 139.3 mW (57.5 mW of it in the pads), shift workload 28.4 mW | r20 |
-| repeatable build | two builds of one commit equal | every stage database, the final DEF and netlist and the GDS equal (19 of 19 files) | r20, r20b |
-| setup guard band | at least +0.10 ns at the slow corner, every mode | +0.130 ns (func, `in_ready`) | r20 |
-| hold guard band | at least +0.03 ns at the fast corner, every mode | +0.051 ns | r20 |
-| load guard band | slew and capacitance at most 90% of the limit on core pins | 87.8% at worst (a capacitance), slew 84.5% (own check `margins`) | r20, own check |
-| spare cells | every kind in each cluster; 1% to 2% of the cell area; a cluster within 150 um of every logic cell | 69 clusters, 1.79% of the cell area; missed: 163.5 um on the final layout (147.1 um placed) at the output link's select multiplexers; the head's plan gives 140.8 um (r21, not signed off) | r20, r21, own check |
+| noise tile at depth 1 | at most 2,100 cycles | 2,056 cycles (bench `workload`) | r22 |
+| white tile | at most a third of the noise tile | 566 cycles (bench `copies,white`) | r22 |
+| literal latency | a literal's word leaves within 12 cycles of its hash byte at depth 1 | met in every bench run and unit test, among them the two tiles that left literals at 13 cycles before the take-rule change (bench `drain,latency`) | r22, unit test |
+| copies over varied data | a byte a cycle | periodic tiles take the noise tile's cycles less a few (unit test 2,052.0 against 2,056.2 at 6 lanes, 2,049.2 against 2,059.0 at 8), and the bench's `copies` check holds them within a cycle a redirect | r22, unit test |
+| testbench | every run passes | bench 17 of 17 items; coverage 98.8% of lines, 98.4% of branches | r22 |
+| gate-level bench | every run on both netlists, random and all-ones starts | 24 of 24 | r22 |
+| final netlist against RTL and synthesis | proved equal | rtl 7 of 7 items, equiv 6 of 6 | r22 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 16 of 20 (80%) | r22 |
+| instances | about 31,000 (ceiling 62,000) | 47,873 synthesized, 35,090 logic cells; 53,197 placed | r22 |
+| die and core | square, die at most 6,400,900 um2 | die 2,440 x 2,440 um (5.95 mm2), core 1,729.4 x 1,727.5 um (2.99 mm2) | r22 |
+| starting utilization | 50% | 50.0% (cells and memories); the die is area-bound, the pad rows need 2,320 um (own check `floorplan`) | r22, own check |
+| func setup | 10 ns, 0.3 ns uncertainty, 5% OCV | WNS +0.093 ns slow, +1.809 typical, +2.634 fast; TNS 0 | r22 |
+| shift and capture setup | 20 ns test clock | +2.201 ns slow, +5.788 typical, +7.214 fast; TNS 0 | r22 |
+| hold, every mode | met at every corner | func +0.119 / +0.104 / +0.060 ns (slow, typical, fast); shift +0.236 / +0.110 / +0.052; capture +0.119 / +0.104 / +0.052 | r22 |
+| insertion delay | at most 3.5 ns from the pad, slow | 3.255 ns at most (late-derated, own check), mean 2.575 ns | r22, own check |
+| clock-pin slew | at most 150 ps at the typical corner | 119.2 ps | r22 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss at any corner in any mode (electrical 28 of 28; the pads facing the board held to their tables) | r22 |
+| hold buffers | under 8% of cell area | 0.24% (136 cells) | r22, own check |
+| shift groups | no edge over 30% of flops | 25.0% (1,747 of 6,982 flops on the busiest edge, spare flops included) | r22, own check |
+| scan chains | eight, lengths within 2% | 4 x 873 and 4 x 872 flops, 0.11% apart | r22, own check |
+| signal layers | Metal1 to Metal5 | no signal wire, via or pin above Metal5 | r22, own check |
+| global route overflow | none | 0 | r22 |
+| router and antenna violations | none | 0 and 0 | r22 |
+| DRC | clean | clean: 0 markers from the kit's deck (863 rules and density) | r22 |
+| LVS | clean | clean (27 of 27 items; memories and pads as black boxes) | r22 |
+| IR drop, func workload | at most 2% at 1.25 times the power (1.6% at it) | VDD 0.519%, VSS 0.440%, over the workload's window | r22 |
+| IR drop, shift workload | as above | VDD 0.133%, VSS 0.114%, over the workload's window | r22 |
+| power | reported | func workload 151.7 mW (65.5 mW of it in the pads), shift workload 51.6 mW (30.7 mW in the pads), each over its window (integration notes, Power and supply) | r22 |
+| repeatable build | two builds of one commit equal | every stage database, the final DEF and netlist and the GDS equal (19 of 19 files) | r22, r22b |
+| setup guard band | at least +0.10 ns at the slow corner, every mode | missed: +0.093 ns (func, `out_ready` to `u_out_link.tile_sent`); shift and capture +2.201 ns | r22, own check |
+| hold guard band | at least +0.03 ns at the fast corner, every mode | +0.052 ns | r22 |
+| load guard band | slew and capacitance at most 90% of the limit on core pins | 88.9% at worst (a capacitance), slew 87.8% (own check `margins`) | r22, own check |
+| spare cells | every kind in each cluster; 1% to 2% of the cell area; a cluster within 150 um of every logic cell | 68 clusters, 1.78% of the cell area, farthest logic cell 140.8 um from a cluster | r22, own check |
 
 ## RTL freeze
 
@@ -85,43 +88,43 @@ window bank 0's read near a tile's end, and the compressor's rule for taking rot
 Closed: specification, interface and review table (`doc/`), reference model, RTL of every unit
 at full size with all nine memories and 64 pads, the top-level testbench (12 runs, coverage,
 mutants), constraints for func, shift and capture, and the whole flow from synthesis to the
-filled GDS with its seal ring and the hand-off views. In r20 sign-off passed every check at the
+filled GDS with its seal ring and the hand-off views. In r22 sign-off passed every check at the
 level `kilim` (29 passed: among them gatesim, rtl, equiv, crossings, slack at every mode and
 corner, clocks, electrical, DRC, LVS, antenna, routing, IR drop, power and the goals) and
 the same 29 checks for the shift-workload variant (`signoff/kilim-shift.toml`: the same
 configuration with the shift workload for power and IR drop), in the same `make signoff`.
-`signoff/pending` is empty.
 
-Since release 1.2 the flow repeats: every order it takes comes from names, and two builds of
-618d0d5 in two folders (r20, r20b) are equal at every stage and in the GDS, which is written
-without time stamps (`make compare-builds A=DIR B=DIR` names the first stage that differs). The
-flow's extraction scales the corners as sign-off does, and its last ECO check now reads
-sign-off's slack within a picosecond. The guard band against sign-off is met: setup +0.130
-ns at the slow corner, hold +0.051 ns at the fast corner, and every core pin within 87.8% of
-its limits (own check `margins`). The core holds 69 clusters of spare cells for metal-only
-changes, scanned in their shift groups (integration notes, Spare cells). The core reset is a
-planned buffer tree. `make signoff` checks every tool and module it needs before it starts.
+The flow repeats: every order it takes comes from names, and two builds in two folders (r22,
+r22b) are equal at every stage and in the GDS, which is written without time stamps (`make
+compare-builds A=DIR B=DIR` names the first stage that differs). The flow's extraction scales
+the corners as sign-off does, and its last ECO check reads sign-off's slack within a
+picosecond. The core holds 68 clusters of spare cells for metal-only changes, scanned in their
+shift groups (integration notes, Spare cells), with every logic cell within 140.8 um of one.
+The core reset is a planned buffer tree. Power and IR drop count each workload over its window:
+whole noise tiles in which the decoder, rotator and compressor all stream, and 1,800 shifts a
+group after every chain has filled. `make signoff` checks every tool and module it needs before
+it starts. No ECO script or metal-change patch is kept outside the flow: the ECO is the flow's
+own stage (`flow/eco.sh`).
 
 Open, each with its figure and cause:
 
-- Spare reach: in the release one logic cell lies farther than 150 um from a spare cluster,
-  163.5 um on r20's final layout (147.1 um on the detailed placement). The farthest cells are
-  the output link's select multiplexers, which detailed placement piles beside the `out_ready`
-  pad and the tree stage's lag cells then push 45 um further from the clusters planned at
-  global placement. The own check `floorplan` fails on it. The head's spare plan (84b795e)
-  counts that pile in the plan and merges clusters, and reached 140.8 um with 68 clusters
-  (1.78% of the cell area) on the final layout of a flow run (r21, four threads). It has not
-  been signed off.
-- Power and IR drop: r20 averaged each workload over its whole bench run. The functional run
-  includes the reset, the head-table clear and the pipeline's fill and drain, and in the shift
-  run the longest chain was full for only the last 121 of 1,000 shifts a group. The head's
-  configuration counts only each workload's window: whole noise tiles in which the decoder,
-  rotator and compressor all stream, and 1,800 shifts a group after every chain has filled
-  (integration notes, Power and supply). No sign-off has run with the windows yet.
+- Setup guard band: +0.093 ns at the slow corner in func against +0.10 ns, at
+  `u_out_link.tile_sent`. The path runs from the `out_ready` pad (1.324 ns) through the output
+  link's ready multiplexer and four buffers to the select multiplexer in front of the flop. The
+  ECO did not reach it in three rounds (+0.107, +0.095 and +0.093 ns). Sign-off passes with
+  it, and it stands in `signoff/pending` as `own_margins`. Hold and loads are within their
+  bands (+0.052 ns, 88.9%).
+- The floorplan derives a pad-bound die with abutting pads, while the pads must have I/O
+  fillers between them (floorplan check item `pad_gaps`). At 2,440 um the die is area-bound and the pads
+  stand 5 or 6 um apart on the west and east edges, so it does not matter for this die.
 - Four mutants survive in the whole draw and four in the control draw, with the reasons in the
   verification document (Mutant survivors). The ECO's setup repair in a later round can stop
   with a segmentation fault in the global router (seen in r11, handled by keeping the round
   before). The own insertion-delay check reads rising edges with the late derate.
+- The take rule's bound rests on reasoning about the match pipeline and on simulation (the
+  bench, the unit test at 6, 7 and 8 lanes, and random tiles of several kinds and seeds), not on
+  a proof. One case is reasoned only: inside a run of equal hashes the insertion can ask for a
+  word while it is 5 bytes behind the frontier, and the normal state then takes it.
 
 ## Hand-off
 
@@ -169,8 +172,8 @@ function checks of `signoff` (lock, design, bench, coverage, mutants), the model
 tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
 scan checks and their negative cases, an early sign-off of the placed database, the scan shift
 simulation and the own sign-off checks on made-up inputs, and ends with a line
-`N passed, M failed`. On a fresh clone of 26fad73 with an empty HOME it gave 17 passed, 0
-failed, in 23 min 1 s at 8 threads.
+`N passed, M failed`. On a fresh clone of ea5ec38 with an empty HOME it gave 17 passed, 0
+failed, in 20 min 4 s at 8 threads.
 
 | command | does |
 |---|---|
@@ -182,7 +185,7 @@ failed, in 23 min 1 s at 8 threads.
 | `make cts repair global-route detail-route eco finish views` | clock tree to the filled GDS and the hand-off views |
 | `make pinout readback` | the pad table, and every view read back |
 | `make own-checks` | the own sign-off checks on the final views |
-| `make signoff` | checks its tools and modules, then everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), `signoff` in full on the shift-workload variant, the IR reports, and the own checks (r20 took 4 h 24 min at 8 threads, with other builds sharing the machine: flow 98 min, `signoff` on `kilim` and on the variant about 75 min each) |
+| `make signoff` | checks its tools and modules, then everything from a clean checkout to GDS, then `signoff` in full (recording `runs/signoff.csv`), `signoff` in full on the shift-workload variant, the IR reports, and the own checks (r20 took 4 h 24 min at 8 threads from a clean clone, with other builds sharing the machine: flow 98 min, `signoff` on `kilim` and on the variant about 75 min each; r22 took 3 h 3 min from the ECO on) |
 | `make compare-builds A=DIR B=DIR` | two build folders compared stage by stage; names the first stage that differs |
 | `make test` | the CI items |
 
