@@ -14,8 +14,8 @@ staggered scan shift groups.
 variant `kilim-shift`.** One `make signoff THREADS=8` (run r22) gave `SIGNOFF PASS kilim: 29
 passed` and `SIGNOFF PASS kilim-shift: 29 passed` (not applicable for both: frozen, rebuilt,
 levels, faults, record), with `signoff/pending` empty for the run. Its flow stages up to
-detailed routing were built by `make finish` from 17bdaff, whose flow inputs are the same, and
-were reused by content. Nine own checks passed and one failed: `margins`, on the setup guard
+detailed routing were built by `make finish` before the ECO change, with the flow inputs of
+0d5c3b3, which equal 59429f1's up to the ECO, and were reused by content. Nine own checks passed and one failed: `margins`, on the setup guard
 band, +0.093 ns against +0.10 ns at the output link's `out_ready` path (see What is open). That
 miss now stands in `signoff/pending`. A second build in another folder (r22b) gave the same
 database at every stage and the same GDS byte for byte. Release 1.5 carries the compressor's
@@ -111,19 +111,21 @@ Open, each with its figure and cause:
 - Setup guard band: +0.093 ns at the slow corner in func against +0.10 ns, at
   `u_out_link.tile_sent`. The path runs from the `out_ready` pad (1.324 ns) through the output
   link's ready multiplexer and four buffers to the select multiplexer in front of the flop. The
-  ECO did not reach it in three rounds (+0.107, +0.095 and +0.093 ns). Sign-off passes with
+  ECO did not reach it: its first round read +0.107 ns with one pin over 90% of its limit, and
+the next two, which cleared the pin, +0.095 and +0.093 ns. Sign-off passes with
   it, and it stands in `signoff/pending` as `own_margins`. Hold and loads are within their
   bands (+0.052 ns, 88.9%).
 - The floorplan derives a pad-bound die with abutting pads, while the pads must have I/O
-  fillers between them (floorplan check item `pad_gaps`). At 2,440 um the die is area-bound and the pads
-  stand 5 or 6 um apart on the west and east edges, so it does not matter for this die.
+  fillers between them (floorplan check item `pad_gaps`). At 2,440 um the die is area-bound
+  and the pads stand 5 or 6 um apart on the west and east edges, so it does not matter for this
+  die.
 - Four mutants survive in the whole draw and four in the control draw, with the reasons in the
   verification document (Mutant survivors). The ECO's setup repair in a later round can stop
   with a segmentation fault in the global router (seen in r11, handled by keeping the round
   before). The own insertion-delay check reads rising edges with the late derate.
 - The take rule's bound rests on reasoning about the match pipeline and on simulation (the
-  bench, the unit test at 6, 7 and 8 lanes, and random tiles of several kinds and seeds), not on
-  a proof. One case is reasoned only: inside a run of equal hashes the insertion can ask for a
+  bench, the unit test at 6, 7 and 8 lanes, and further seeds of random tiles run outside the
+  repository's tests), not on a proof. One case is reasoned only: inside a run of equal hashes the insertion can ask for a
   word while it is 5 bytes behind the frontier, and the normal state then takes it.
 
 ## Hand-off
