@@ -174,8 +174,8 @@ function checks of `signoff` (lock, design, bench, coverage, mutants), the model
 tests, the flow from synthesis through detailed placement, the floorplan, routing-layer and
 scan checks and their negative cases, an early sign-off of the placed database, the scan shift
 simulation and the own sign-off checks on made-up inputs, and ends with a line
-`N passed, M failed`. On a fresh clone of ea5ec38 with an empty HOME it gave 17 passed, 0
-failed, in 20 min 4 s at 8 threads.
+`N passed, M failed`. On a fresh clone of 744d164 with an empty HOME it gave 17 passed, 0
+failed, in 20 min 14 s at 8 threads.
 
 | command | does |
 |---|---|
