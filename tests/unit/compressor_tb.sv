@@ -3,7 +3,7 @@ module compressor_tb;
 
   parameter int LANES = 8;
 
-  localparam int MAX_TILES = 80;
+  localparam int MAX_TILES = 96;
   localparam int MAX_TOKENS = 2100;
 
   logic        clk = 1'b0;
@@ -225,6 +225,21 @@ module compressor_tb;
     foreach (window[i]) tiles[t][400 + i] = window[i];
   endfunction
 
+  // Noise around a window whose bytes 60 to 68 repeat its bytes 12 to 20 (distance 48) and
+  // whose byte 69 differs: with the window at 3 mod 4 the copy's full-lane probe at 8 lanes
+  // leaves one byte for the first extension step, and the step after it ends the copy.
+  function automatic void make_short_step(int t, int at);
+    byte unsigned window [90] = '{
+      8'heb, 8'he9, 8'h9b, 8'hc9, 8'h51, 8'h65, 8'h6b, 8'h92, 8'hc4, 8'h01, 8'hda, 8'h5e, 8'h2b, 8'h04, 8'h7b, 8'hfa,
+      8'h0f, 8'h4a, 8'hb9, 8'h52, 8'h53, 8'hf4, 8'h8a, 8'h68, 8'h6a, 8'h6d, 8'h02, 8'h2f, 8'ha3, 8'h3c, 8'h58, 8'h15,
+      8'hd7, 8'hbc, 8'h21, 8'h9e, 8'h93, 8'h69, 8'h96, 8'h36, 8'hc3, 8'hd8, 8'hdb, 8'h74, 8'haa, 8'h58, 8'hfe, 8'ha3,
+      8'h9d, 8'hdb, 8'h12, 8'h3e, 8'he7, 8'h7f, 8'h12, 8'hc2, 8'ha3, 8'hdd, 8'hbe, 8'h0f, 8'h2b, 8'h04, 8'h7b, 8'hfa,
+      8'h0f, 8'h4a, 8'hb9, 8'h52, 8'h53, 8'hae, 8'h90, 8'ha9, 8'h7c, 8'h30, 8'hc5, 8'h39, 8'hae, 8'h98, 8'h54, 8'h36,
+      8'h3a, 8'hf1, 8'h00, 8'hbb, 8'he6, 8'h91, 8'h96, 8'h3a, 8'h90, 8'h5f};
+    make_noise(t);
+    foreach (window[i]) tiles[t][at + i] = window[i];
+  endfunction
+
   // Segments of 300 to 700 bytes, each repeating its own 4 to 40 random bytes, with distinct
   // hashes for the phases of a segment and none shared by neighbouring positions
   function automatic void make_periodic(int t);
@@ -296,8 +311,9 @@ module compressor_tb;
   endfunction
 
   // Plans a tile of the latency cases at depth 1, drawing its random bytes again until the
-  // reference coder sends the tokens of the case
-  function automatic void add_latency_case(bit extension);
+  // reference coder sends the tokens of the case: 0 a capped copy, 1 a short extension, 2 a
+  // one-byte extension step with the window at byte `at`
+  function automatic void add_latency_case(int kind, int at = 0);
     int head_saved [512];
     int chain_saved [2048];
     int t;
@@ -309,7 +325,12 @@ module compressor_tb;
     do begin
       model_head = head_saved;
       model_chain = chain_saved;
-      if (extension) begin
+      if (kind == 2) begin
+        make_short_step(t, at);
+        plan(t, 1);
+        n = token_at(t, at + 60);
+        fits = is_literal(t, token_at(t, at + 59)) && is_copy(t, n, 9, 48) && is_literal(t, n + 1);
+      end else if (kind == 1) begin
         make_short_extension(t);
         plan(t, 1);
         n = token_at(t, 528);
@@ -809,8 +830,16 @@ module compressor_tb;
 
     // Latency cases: a copy of 257 that ends on a word boundary, and a copy of 6 that is a
     // full-lane match at 6 lanes, each followed by literals
-    add_latency_case(1'b0);
-    add_latency_case(1'b1);
+    add_latency_case(0);
+    add_latency_case(1);
+    run_until_done(20000);
+
+    // Latency case: a copy of 9 whose full-lane probe leaves a one-byte extension step, at
+    // byte 1747 and at three other starts of 3 mod 4
+    add_latency_case(2, 1687);
+    add_latency_case(2, 99);
+    add_latency_case(2, 735);
+    add_latency_case(2, 1271);
     run_until_done(20000);
 
     // periodic tiles between noise tiles, back to back
