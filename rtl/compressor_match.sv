@@ -1060,9 +1060,10 @@ module compressor_match #(
 
   // Taking words. A literal must be decided within ten cycles of its hash byte, so in
   // normal mode words are taken just ahead of the issue position (TAKE_AHEAD). An
-  // extension takes a word when the insertion needs one, within a reach of its confirmed
-  // length, so over varied data it moves a byte a cycle with the insertion. The exception is a distance-1 extension inside a run of one byte value, where a word
-  // of that same byte can hold no literal's hash byte.
+  // extension takes a word when the insertion needs one, within a reach of each of its
+  // steps, so over varied data it moves a byte a cycle with the insertion. The exception is
+  // a distance-1 extension inside a run of one byte value, where a word of that same byte
+  // can hold no literal's hash byte.
   logic [12:0] issue_ahead;
   logic [12:0] insert_ahead;
   logic [12:0] step_ahead;
@@ -1084,33 +1085,43 @@ module compressor_match #(
   assign run_ahead = dec_mode == MODE_EXTEND && ext_dist == 11'd0 && !run_gap[12]
                      && run_gap != 13'd0;
 
-  // An extension step that ends at its first byte sends the match engine back to the
-  // confirmed length, and the literals from there must still be decided within ten cycles
-  // of their hash bytes. The further that step has come down the pipeline, the sooner the
-  // redirect, so the bytes taken may reach 2 bytes past the confirmed length, plus one for
-  // each stage the step has passed. The token start after the redirect can itself turn into
-  // an extension, which caps the reach at L - 2 as in normal mode.
+  // An extension step that ends at its first byte sends the match engine back to its own
+  // position, and the literals from there must still be decided within ten cycles of their
+  // hash bytes. Every step in flight can be that step, since a step over fewer bytes than
+  // the lanes can match all of them and hand the copy's end to the next one. The further a
+  // step has come down the pipeline, the sooner its redirect, so the bytes taken may reach
+  // 2 bytes past the position of the next step to issue, and past the position of each step
+  // in flight 2 bytes plus one for each stage it has passed. The token start after the
+  // redirect can itself turn into an extension, which caps the reach at L - 2 as in normal
+  // mode.
+  localparam int REACH_ISSUE = 2;
   localparam int REACH_READ = 3;
   localparam int REACH_COMPARE = (L - 2 < 4) ? L - 2 : 4;
   localparam int REACH_DECISION = (L - 2 < 5) ? L - 2 : 5;
 
-  logic step_read;
-  logic step_compared;
-  logic step_deciding;
-  logic extend_room;
+  logic [12:0] read_ahead;
+  logic [12:0] cmp_ahead;
+  logic [12:0] dec_ahead;
+  logic        issue_room;
+  logic        read_room;
+  logic        cmp_room;
+  logic        dec_room;
+  logic        extend_room;
 
-  assign step_read = read_valid && read_epoch == epoch && read_kind == KIND_EXTEND
-                     && read_pos == confirmed;
-  assign step_compared = cmp_valid_q && cmp_epoch == epoch && cmp_kind == KIND_EXTEND
-                         && cmp_pos == confirmed;
-  assign step_deciding = dec_valid && dec_epoch_in == epoch && dec_kind == KIND_EXTEND
-                         && dec_pos_in == confirmed;
+  assign read_ahead = frontier - read_pos;
+  assign cmp_ahead = frontier - cmp_pos;
+  assign dec_ahead = frontier - dec_pos_in;
+  assign issue_room = step_ahead[12] || step_ahead <= 13'(REACH_ISSUE);
+  assign read_room = !(read_valid && read_epoch == epoch && read_kind == KIND_EXTEND)
+                     || read_ahead[12] || read_ahead <= 13'(REACH_READ);
+  assign cmp_room = !(cmp_valid_q && cmp_epoch == epoch && cmp_kind == KIND_EXTEND)
+                    || cmp_ahead[12] || cmp_ahead <= 13'(REACH_COMPARE);
+  assign dec_room = !(dec_valid && dec_epoch_in == epoch && dec_kind == KIND_EXTEND)
+                    || dec_ahead[12] || dec_ahead <= 13'(REACH_DECISION);
   assign extend_room = confirmed_ahead[12]
                        || (last_word ? confirmed_ahead == 13'd0
-                                     : (confirmed_ahead <= 13'd2
-                                        || (step_read && confirmed_ahead <= 13'(REACH_READ))
-                                        || (step_compared && confirmed_ahead <= 13'(REACH_COMPARE))
-                                        || (step_deciding && confirmed_ahead <= 13'(REACH_DECISION))));
+                                     : (confirmed_ahead <= 13'(REACH_ISSUE)
+                                        || (issue_room && read_room && cmp_room && dec_room)));
 
   // After a redirect the issue stage waits for the bundle of its position, which the
   // lookup sees two cycles after the insertion passes it. At depth 1 a word is then taken
