@@ -157,9 +157,9 @@ normal             the issue position is at most ``TAKE_AHEAD`` bytes behind the
                    bytes ahead only with the window write queue empty. Above depth 1 the limit
                    is ``TAKE_AHEAD_DEEP`` (8 bytes)
 extension          the front stage needs bytes, the step frontier is less than 8 bytes behind, and
-                   the confirmed length is at most 2 bytes behind the last byte taken, or 3, 4 or
-                   5 (at most L - 2) while the step at the confirmed length is in the read,
-                   compare or decision stage
+                   the confirmed length is at most 2 bytes behind the last byte taken, or else
+                   the next step to issue is at most 2 bytes behind it and each step in the
+                   read, compare or decision stage at most 3, 4 or 5 (at most L - 2)
 extension in a run a distance-1 extension inside a run of one byte value takes words of that byte
                    freely, since no literal can complete its hash in them
 waiting            the front stage needs bytes (3 bytes, or 6 inside a run of equal hashes)
@@ -184,10 +184,14 @@ rules.
 - After a redirect the issue stage waits for the bundle of its position, which the lookup
   sees two cycles after the front stage passes it. With the insertion at most 4 bytes behind
   the frontier, the last literal of the word is still issued in time.
-- An extension step that differs at its first byte sends the issue stage back to the confirmed
-  length. Each pipeline stage that step has passed brings the redirect a cycle closer, so the
-  reach grows by a byte a stage. The position after the redirect can itself start a full-lane
-  copy, which caps the reach at L - 2 as in the normal state.
+- An extension step that differs at its first byte sends the issue stage back to its own
+  position. Any step in flight can be that step: a step issued over fewer bytes than the
+  lanes, because fewer had been taken, can match all of them and leave the copy's end to the
+  next step, which is a stage further back. The reach is therefore counted from every step in
+  flight and from the next step to issue. Each pipeline stage a step has passed brings its
+  redirect a cycle closer, so its reach grows by a byte a stage. The position after the
+  redirect can itself start a full-lane copy, which caps the reach at L - 2 as in the normal
+  state.
 
 Over varied data an extension then takes a word every four cycles, a byte a cycle in step with
 the insertion (see Measured cycles). Above depth 1 no bound applies, and the words are taken
@@ -350,15 +354,16 @@ noise, depth 1                 2,058        2,056        3,076
 white, depth 1                 566          566          572
 noise, depth 8                 6,353        6,346        6,261
 white, depth 8                 572          572          580
-periodic, depth 1 (4 tiles)    2,049.2      2,052.0      2,587.5
+periodic, depth 1 (4 tiles)    2,050.0      2,051.2      2,592.8
 ============================== ============ ============ ============
 
 A periodic tile repeats a pattern of 4 to 40 bytes for stretches of 300 to 700 bytes, so most of
 it goes out as copies over varied data with about 18 redirects a tile. Its figure must not
 exceed the noise tile's by more than a cycle a redirect, and it comes out a few cycles below.
-The unit test also sends the two tiles that once left a literal at age 13: a 257-byte copy that
-ends on a word boundary before literals, and a 6-byte full-lane copy taken one cycle after its
-probe.
+The unit test also sends the tiles that once left a literal at age 13: a 257-byte copy that
+ends on a word boundary before literals, a 6-byte full-lane copy taken one cycle after its
+probe, and a 9-byte copy starting at 3 mod 4 whose full-lane probe at 8 lanes leaves a one-byte
+extension step (at four starts in four tiles).
 
 A noise tile at depth 8 costs what its chain walks cost. The testbench counts the link reads of
 every tile in its reference coder, one for each candidate that counts and at most depth - 1 a

@@ -322,4 +322,8 @@ compressor's rule for taking rotated words   0d5c3b3  a literal left 13 cycles a
                                                       varied data ran at 0.8 bytes a cycle (the runs
                                                       ``drain,latency`` and ``copies,white`` and the
                                                       compressor unit test fail before the change)
+compressor's reach in an extension           acf7d88  at 8 lanes a literal left 13 cycles after its
+                                                      hash byte behind a copy whose full-lane probe
+                                                      left a one-byte extension step (the compressor
+                                                      unit test fails before the change)
 ============================================ ======== ==============================================
