@@ -254,6 +254,27 @@ foreach point $on_macros {
   lappend logic [row_point {*}$point]
 }
 
+# Repair puts buffers beside the memories' signal pins, in the channels
+# between macros where global placement has no cells (in r23 four data-input
+# buffers of a rotator bank stood 151 um from the nearest cluster), so the
+# nearest row point to every connected signal pin of a macro counts as a
+# logic cell too.
+set macro_pin_points 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend logic [row_point [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    incr macro_pin_points
+  }
+}
+
 # Registers under an input pad
 #
 # Detailed placement also moves the registers that an input pad selects
@@ -322,7 +343,7 @@ foreach inst [$block getInsts] {
     [$inst getName] $selected $added $pile_radius $px $py]
 }
 note "logic cells: $cell_points, [llength $on_macros] more moved off the macros,\
- $pad_points pad points and $pile_points points beside selecting pads"
+ $pad_points pad points, $macro_pin_points macro pin points and $pile_points points beside selecting pads"
 set nearest [lrepeat [llength $logic] 1e9]
 proc cover {x y} {
   set i 0
