@@ -1310,6 +1310,30 @@ module kilim_tb;
     return literal_stream(tile, random, "copy of 6 at 531");
   endfunction
 
+  // Noise around a window of runs of one byte: a run copy of 31 at byte 661, a literal, a
+  // run copy of 6 at 693 (a full-lane match at 6 lanes), a literal, a run copy of 5 at 700
+  // and literals from 705, whose hash byte 707 ends a word. The extension step in the read
+  // stage bounds the take there.
+  function automatic stream_c run_steps_stream();
+    byte unsigned window [76] = '{
+      8'h22, 8'h12, 8'heb, 8'h51, 8'h2e, 8'heb, 8'hfb, 8'h63, 8'hd1, 8'h9a, 8'h63, 8'hd1, 8'h9a, 8'h63, 8'hd1, 8'h9a,
+      8'h63, 8'hd1, 8'h9a, 8'h63, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef,
+      8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef,
+      8'hef, 8'hef, 8'hef, 8'hef, 8'h0f, 8'h0f, 8'h0f, 8'h0f, 8'h0f, 8'h0f, 8'h0f, 8'h82, 8'h82, 8'h82, 8'h82, 8'h82,
+      8'h82, 8'hbe, 8'h6e, 8'h3a, 8'hb6, 8'ha5, 8'hef, 8'h3c, 8'he9, 8'hdd, 8'hef, 8'h3c};
+    tile_c tile;
+    token_t unchecked[$];
+    int index;
+    do begin
+      tile = noise_tile(random);
+      foreach (window[i]) tile.b[640 + i] = window[i];
+      void'(model.code_tile(tile, 1, CASE_LANES, unchecked, 0));
+      index = token_at(model.predicted, 693);
+    end while (index < 0 || model.predicted[index] != copy_token(6, 1) || model.predicted[index + 1].kind != LITERAL
+               || model.predicted[index + 2] != copy_token(5, 1) || model.predicted[index + 3].kind != LITERAL);
+    return literal_stream(tile, random, "runs of 6 and 5 at 693 and 700");
+  endfunction
+
   task automatic test_latency();
     watchdog_ns = 200_000;
     power_on();
@@ -1317,6 +1341,8 @@ module kilim_tb;
     void'(send(capped_copy_stream()));
     wait_done(8000);
     void'(send(short_extension_stream()));
+    wait_done(8000);
+    void'(send(run_steps_stream()));
     wait_done(8000);
   endtask
 
