@@ -354,7 +354,7 @@ noise, depth 1                 2,058        2,056        3,076
 white, depth 1                 566          566          572
 noise, depth 8                 6,353        6,346        6,261
 white, depth 8                 572          572          580
-periodic, depth 1 (4 tiles)    2,050.0      2,051.2      2,592.8
+periodic, depth 1 (4 tiles)    2,051.0      2,051.0      2,588.8
 ============================== ============ ============ ============
 
 A periodic tile repeats a pattern of 4 to 40 bytes for stretches of 300 to 700 bytes, so most of
@@ -363,7 +363,8 @@ exceed the noise tile's by more than a cycle a redirect, and it comes out a few 
 The unit test also sends the tiles that once left a literal at age 13: a 257-byte copy that
 ends on a word boundary before literals, a 6-byte full-lane copy taken one cycle after its
 probe, and a 9-byte copy starting at 3 mod 4 whose full-lane probe at 8 lanes leaves a one-byte
-extension step (at four starts in four tiles).
+extension step (at four starts in four tiles). Two more tiles hold runs of one byte in which, at
+6 lanes, the extension step in the read stage bounds the take.
 
 A noise tile at depth 8 costs what its chain walks cost. The testbench counts the link reads of
 every tile in its reference coder, one for each candidate that counts and at most depth - 1 a

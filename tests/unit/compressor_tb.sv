@@ -240,6 +240,20 @@ module compressor_tb;
     foreach (window[i]) tiles[t][at + i] = window[i];
   endfunction
 
+  // Noise around a window of byte runs: run copies of 6 and 5 at its bytes 53 and 60, a
+  // literal between them and literals from byte 65, whose hash byte ends a word with the
+  // window at 0 mod 4. At 6 lanes the extension step in the read stage bounds the take.
+  function automatic void make_run_steps(int t, int at);
+    byte unsigned window [76] = '{
+      8'h22, 8'h12, 8'heb, 8'h51, 8'h2e, 8'heb, 8'hfb, 8'h63, 8'hd1, 8'h9a, 8'h63, 8'hd1, 8'h9a, 8'h63, 8'hd1, 8'h9a,
+      8'h63, 8'hd1, 8'h9a, 8'h63, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef,
+      8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef, 8'hef,
+      8'hef, 8'hef, 8'hef, 8'hef, 8'h0f, 8'h0f, 8'h0f, 8'h0f, 8'h0f, 8'h0f, 8'h0f, 8'h82, 8'h82, 8'h82, 8'h82, 8'h82,
+      8'h82, 8'hbe, 8'h6e, 8'h3a, 8'hb6, 8'ha5, 8'hef, 8'h3c, 8'he9, 8'hdd, 8'hef, 8'h3c};
+    make_noise(t);
+    foreach (window[i]) tiles[t][at + i] = window[i];
+  endfunction
+
   // Segments of 300 to 700 bytes, each repeating its own 4 to 40 random bytes, with distinct
   // hashes for the phases of a segment and none shared by neighbouring positions
   function automatic void make_periodic(int t);
@@ -312,7 +326,7 @@ module compressor_tb;
 
   // Plans a tile of the latency cases at depth 1, drawing its random bytes again until the
   // reference coder sends the tokens of the case: 0 a capped copy, 1 a short extension, 2 a
-  // one-byte extension step with the window at byte `at`
+  // one-byte extension step with the window at byte `at`, 3 byte runs with the window at `at`
   function automatic void add_latency_case(int kind, int at = 0);
     int head_saved [512];
     int chain_saved [2048];
@@ -325,7 +339,12 @@ module compressor_tb;
     do begin
       model_head = head_saved;
       model_chain = chain_saved;
-      if (kind == 2) begin
+      if (kind == 3) begin
+        make_run_steps(t, at);
+        plan(t, 1);
+        n = token_at(t, at + 53);
+        fits = is_copy(t, n, 6, 1) && is_literal(t, n + 1) && is_copy(t, n + 2, 5, 1) && is_literal(t, n + 3);
+      end else if (kind == 2) begin
         make_short_step(t, at);
         plan(t, 1);
         n = token_at(t, at + 60);
@@ -840,6 +859,11 @@ module compressor_tb;
     add_latency_case(2, 99);
     add_latency_case(2, 735);
     add_latency_case(2, 1271);
+    run_until_done(20000);
+
+    // Latency case: byte runs in which the extension step in the read stage bounds the take
+    add_latency_case(3, 640);
+    add_latency_case(3, 1200);
     run_until_done(20000);
 
     // periodic tiles between noise tiles, back to back
