@@ -1334,16 +1334,29 @@ module kilim_tb;
     return literal_stream(tile, random, "runs of 6 and 5 at 693 and 700");
   endfunction
 
+  // The latency tiles go out with the output link always ready, and the compressor part fixes
+  // when each word is taken and when a flush is due, so each tile's flush count is fixed too:
+  // 2, 2 and 4 at the chip's 6 lanes with this run's tiles. A word taken earlier than the take
+  // rule allows makes a literal wait longer and shows as a further flush.
   task automatic test_latency();
+    tile_record_c record;
+    int expected_flushes [3] = '{2, 2, 4};
+    tile_record_c latency_records [3];
     watchdog_ns = 200_000;
     power_on();
     ring_write(0, 1, 0);
-    void'(send(capped_copy_stream()));
+    latency_records[0] = send(capped_copy_stream());
     wait_done(8000);
-    void'(send(short_extension_stream()));
+    latency_records[1] = send(short_extension_stream());
     wait_done(8000);
-    void'(send(run_steps_stream()));
+    latency_records[2] = send(run_steps_stream());
     wait_done(8000);
+    foreach (latency_records[i]) begin
+      record = latency_records[i];
+      $display("  %s: %0d flush tokens", record.stream.name, record.flushes);
+      if (record.flushes != expected_flushes[i])
+        fail($sformatf("%s: %0d flush tokens, %0d expected", record.stream.name, record.flushes, expected_flushes[i]));
+    end
   endtask
 
   task automatic test_depth8();
