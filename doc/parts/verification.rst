@@ -136,9 +136,11 @@ drain        single tiles with no successor (noise, a  last word within 2,600 cy
              0xFF), then runs into white tiles         stay in their tile
 latency      a noise tile whose bytes 103 to 359       the compressor's assertion that a
              repeat those 12 before (a copy of 257     literal's word leaves within 12 cycles of
-             ending at byte 360), then one with a      its hash byte; tokens and bytes
-             copy of 3 at byte 528 and a copy of 6 at
-             531, as literals at depth 1, rotation 0
+             ending at byte 360), one with a copy of   its hash byte; each tile's flush count
+             3 at byte 528 and a copy of 6 at 531,     (2, 2 and 4), which the take and flush
+             and one with run copies of 6 and 5 at     rules fix; tokens and bytes
+             693 and 700 before literals, as literals
+             at depth 1, rotation 0
 copies       6 noise tiles, then 4 tiles of segments   the periodic tiles take the noise tiles'
              that repeat 4 to 40 random bytes, as      cycles of the run, within one cycle for
              literals at depth 1, back to back         each redirect that the model's tokens
@@ -254,7 +256,8 @@ What the bench does not check
 - The settings carried in the decoder's output queue for any entry other than the one that holds
   a tile's first word. Every tile is exactly 512 words, so in every run its first word enters
   the same entry and the bench has no way to move it.
-- Where flush tokens go, apart from the latency case, and how much link bandwidth they take.
+- Where flush tokens go, apart from the latency tiles' counts, and how much link bandwidth they
+  take.
 - The compressor's extension step position outside an extension, which is reloaded before any
   use, and the window bank busy flags for a probe's third word, which only move a window write
   by a cycle in which no probe needs it. Neither changes a pin in any bench run or in 180 more
@@ -265,8 +268,9 @@ What the bench does not check
   at a double latch.
 - The first token's cycle, which only bounds the settings window from the pins; tiles sent while
   a latch is near may take either setting.
-- The literal latency bound in general. It is checked on two tiles at the ports, and the
-  compressor's own assertion covers the rest.
+- The literal latency bound in general. It is checked on two tiles at the ports, the latency
+  tiles' flush counts show a word taken ahead of the rule, and the compressor's own assertion
+  covers the rest. The mutants item simulates without assertions.
 
 Mutant survivors
 ----------------
