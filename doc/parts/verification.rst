@@ -276,8 +276,8 @@ Mutant survivors
 ----------------
 
 The sign-off run's mutants item draws 30 mutants over the whole design and 20 in control logic.
-In r13 (the bench and RTL of release 1.0) it catches 26 of 30 (86.7%, 85% needed) and 16 of 20
-in control (80%, 70% needed, 2 more proved equivalent by the command). The survivors are listed
+In r23 (the bench and RTL of release 1.6) it catches 26 of 30 (86.7%, 85% needed) and 17 of 20
+in control (85%, 70% needed, 2 more proved equivalent by the command). The survivors are listed
 here, each with the reason the bench cannot see it.
 
 ========== =============================================== =========================================
@@ -292,8 +292,6 @@ mutant     change                                          why the bench misses 
                                                            every compare stays exact
 28 (all)   extension step condition stuck at 1             every extension reloads the step
                                                            registers, and a step adds 0 lanes then
-97         short-literal branch value stuck at 1           that branch emits no token, so the
-(control)                                                  literal flag is never used
 100        constant bit in the retry branch                the retry branch was never reached in
 (control)                                                  the 12 runs or 320 exploration tiles
 108        compressor input take stuck at 1                the slot written without a take holds a
@@ -305,7 +303,8 @@ mutant     change                                          why the bench misses 
 These arguments come from reading the RTL and from simulation (the 12 runs and an exploration of
 320 tiles at random depths and ``out_ready`` patterns, which found the window bank 0 fault of
 design review DR-19), not from a proof. No proof of equivalence can be handed to the command, which accepts only its own. They stay
-survivors, inside the four that each limit allows.
+survivors, inside the four that the whole draw's limit allows and the six of the control
+draw's.
 
 RTL freeze
 ----------
