@@ -5,8 +5,8 @@ Integration notes
 kilim-HRE is a whole chip, so integration means the board, the tester and, once, the merge of
 the process monitor into its keep-out square. The pins and their protocols are specified in the
 interface document, and this note adds what the board designer, the test engineer and the
-layout integrator need on top. Figures from a layout name the run that made them, r22 (one
-``make signoff`` of release 1.5, commit 59429f1) unless they say otherwise.
+layout integrator need on top. Figures from a layout name the run that made them, r23 (one
+``make signoff`` of release 1.6, commit 3d7803e) unless they say otherwise.
 
 Clocks
 ======
@@ -76,9 +76,9 @@ status ``status_*`` out                           none         levels on ``core_
 scan   ``in_data[7:0]`` in, ``out_data[7:0]`` out test clock   8 ns in and out
 ====== ========================================== ============ ==================================
 
-Hold is 0 ns on every link (inputs may change at the clock edge). In r22 every link meets its
-budget at all three corners. The tightest is ``out_ready``, with +0.093 ns at the slow corner
-into the output link's ``tile_sent`` flop.
+Hold is 0 ns on every link (inputs may change at the clock edge). In r23 every link meets its
+budget at all three corners. The tightest is ``in_ready``, with +0.111 ns at the slow corner
+from the input link's ``in_ready`` flop to the pin.
 
 Power and supply
 ================
@@ -107,27 +107,27 @@ over twice its length, and every scan flop toggles at each shift of its group. O
 chains the run checks that each scan output toggles at every shift of its group throughout the
 window.
 
-The figures below are from r22's sign-off, over each workload's window: tiles 3 to 5 of the
+The figures below are from r23's sign-off, over each workload's window: tiles 3 to 5 of the
 functional run (89,985 to 151,665 ns) and 1,800 shifts a group of the shift run (72,160 to
 216,160 ns).
 
 =================== ================ ================ ====================================
-figure (r22)        func workload    shift workload   notes
+figure (r23)        func workload    shift workload   notes
 =================== ================ ================ ====================================
-total power         151.7 mW         51.6 mW          typical corner, no glitch power
+total power         151.1 mW         51.6 mW          typical corner, no glitch power
 of which pads       65.5 mW          30.7 mW          the signal pads
-of which core       86.2 mW          20.9 mW          cells and memories, fed by VDD/VSS
-static drop, VDD    6.22 mV (0.52%)  1.60 mV (0.13%)  limit 1.6% (19.2 mV) at this power
-static drop, VSS    5.28 mV (0.44%)  1.37 mV (0.11%)  limit 1.6% (19.2 mV) at this power
+of which core       85.6 mW          20.9 mW          cells and memories, fed by VDD/VSS
+static drop, VDD    6.35 mV (0.53%)  1.62 mV (0.14%)  limit 1.6% (19.2 mV) at this power
+static drop, VSS    5.17 mV (0.43%)  1.32 mV (0.11%)  limit 1.6% (19.2 mV) at this power
 =================== ================ ================ ====================================
 
 The limit is the specification's 2% (24 mV) at 1.25 times each workload's power, which is 1.6%
 at the simulated power. Sign-off feeds each rail at its four bond pads on TopMetal2 and leaves the
 pads' own current out, so the board's supply network and the package are not counted. The worst
-nodes lie in the core's middle (VDD at (1277.5, 676.1) um and VSS at (1315.1, 688.3) um, both
+nodes lie in the core's middle (VDD at (1425.8, 790.5) um and VSS at (1380.4, 794.2) um, both
 on Metal1, in the functional workload). ``scripts/ir_report.py`` prints these figures with the
 window that sign-off counted and draws a drop map of each workload from the sign-off output
-(``make signoff`` writes them to ``build/signoff/ir_report``, and r22's are in
+(``make signoff`` writes them to ``build/signoff/ir_report``, and r23's are in
 ``runs/pictures``).
 
 Test
@@ -145,7 +145,7 @@ The flops form eight scan chains in four shift groups, two chains a group. Chain
 ``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 7). In shift, the groups are clocked on
 staggered test-clock cycles in the order 0, 1, 2, 3, so each chain moves one bit every four
 cycles and no edge clocks more than about 25% of the flops. With the test clock stopped low while
-``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r22 the chains hold
+``rst_n`` is released, group g shifts in the cycles n with n mod 4 = g. In r23 the chains hold
 4 x 873 and 4 x 872 flops, the spare flops included. The memories are disabled while
 ``scan_en`` is 1, and every scan pin has 8 ns at the test clock.
 
@@ -163,7 +163,8 @@ Spare cells
 ===========
 
 The core holds 68 clusters of spare cells for metal-only revisions, so that every logic cell has
-one within 150 um (140.8 um at most in r22). Each cluster has two inverters, two NAND2, two NOR2, an AND-OR-invert gate,
+one within 150 um. In r23 one clock-tree buffer misses that by 1.4 um (151.4 um), and every
+other logic cell is within 140 um. Each cluster has two inverters, two NAND2, two NOR2, an AND-OR-invert gate,
 a multiplexer, an XOR, a buffer of drive 4 and two scan flops with reset, with every gate input
 tied to the cluster's tie-high or tie-low cell. The cells are named ``spare_N_*``, N being the
 cluster, and the back-end document gives their place and ties. The spare flops are in the scan
@@ -276,8 +277,9 @@ Open items
 ==========
 
 The level ``kilim`` and its shift-workload variant ``kilim-shift`` are signed off: one ``make
-signoff`` of release 1.5, commit 59429f1 (run r22), gave SIGNOFF PASS for both, with the
-project's pending list empty for the run. A second build (r22b) was equal at every stage and in
-the GDS. One project target that sign-off does not judge is missed and listed in the README and
-in the pending list: the setup guard band of +0.10 ns (``out_ready`` to ``tile_sent`` has
-+0.093 ns at the slow corner).
+signoff`` of release 1.6, commit 3d7803e (run r23), gave SIGNOFF PASS for both. A second
+build (r23b) gave the same GDS byte for byte and the same database at every stage but global
+routing, whose database differs from r23's in content while its DEF and route guides are
+equal.
+One project target that sign-off does not judge is missed and listed in the README and in the
+pending list: the spare reach of 150 um (a clock-tree buffer at 151.4 um).

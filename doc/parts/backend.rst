@@ -224,8 +224,10 @@ cells within 137 um, which leaves 13 um for legalization and for the cells that 
 add. Grid or fill clusters that are not needed are taken out again, and two grid or fill
 clusters are merged into one wherever a free place reaches every cell that no third cluster
 reaches (the smallest circle round those cells decides). The plan counts as logic the cells
-on the macros, at their nearest row, and the nearest row point of each signal pad, since
-detailed placement moves the port registers there. Beside ``out_ready``, whose pad selects the
+on the macros, at their nearest row, the nearest row point of each signal pad, since
+detailed placement moves the port registers there, and the nearest row point of each connected
+signal pin of a memory, since repair puts buffers beside those pins in the channels between
+the memories. Beside ``out_ready``, whose pad selects the
 output link's 20 pad registers through multiplexers, detailed placement piles those registers
 and multiplexers and the tree stage adds its lag cells among them, so every point within 65
 um of that pad counts as logic too. The keep-out has no rows, so no cluster enters it. The clusters are placed, not fixed,
@@ -274,6 +276,15 @@ hold cells after repair    94 (0.17%)                107 (0.19%)
 In r22, the release run of this plan on the new compressor netlist, the stage placed 68
 clusters, the farthest logic cell lay 136.9 um from one after the stage and 140.8 um on the
 final layout, and the clusters took 1.78% of the final cell area (908,468 um2).
+
+On the netlist of acf7d88 the plan without the memory pins merged two clusters away from the
+channel between two rotator banks, and repair then put four data-input buffers there, up to
+151.4 um from a cluster on the detailed placement. With the 2,446 memory pin points the same
+global placement gave 68 clusters, 138.2 um at most on the detailed placement. In r23, the
+release run, the final layout has one cell beyond 140 um: a clock-tree buffer
+(``clkbuf_6_38_0_u_test_clock_ctrl_g_group2_u_gate_u_icg_buffer_net``) at 151.4 um, which
+misses the target. The tree stage places its buffers after the plan, and the plan does not
+cover them.
 
 The same stages at four threads gave r19's reports and cell positions with the old plan.
 The 65 um pile radius is the extent measured in r19, so a change to the port register
